@@ -59,6 +59,13 @@ through a dual-clock FIFO with Gray pointers. Capture starts at the first frame-
 reset. A faulty frame is never delivered short, because the fault resets the chain before the
 next pixel is passed on.
 
+A pixel is written into the FIFO only if the checks of its own pixel clock pass. After a fault
+at the pins the read side of the FIFO therefore receives every pixel before the fault point and
+none after it. The pixel on which the fault is seen is not written either, for example the extra
+pixel of a long line, the first pixel of an early or extra line, or a pixel that comes with an
+untimely frame-valid rise. A stopped pixel clock and short blanking are seen in clk_proc, where
+reads stop once the fault is known.
+
 Correction
 ~~~~~~~~~~
 
