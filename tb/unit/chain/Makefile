@@ -11,7 +11,7 @@ MULT       = $(ROOT)/rtl/prim/ofs_mult.sv
 FILTER     = $(ROOT)/rtl/chain/ofs_correct.sv $(ROOT)/rtl/chain/ofs_filter.sv $(MULT)
 CELLS      = /usr/local/share/yosys/ecp5/cells_bb.v
 LINT_FILES = $(ROOT)/rtl/chain/ofs_capture.sv $(ROOT)/rtl/chain/ofs_correct.sv $(ROOT)/rtl/chain/ofs_filter.sv $(MULT)
-CAPTURE_BAD = pixel marker fresh code latency goods spacing silent early
+CAPTURE_BAD = pixel marker fresh code latency goods spacing silent early held
 FILTER_BAD  = marker fresh spacing count blanking
 
 .PHONY: all test lint bad mutants timing clean

@@ -23,7 +23,10 @@ module tb_capture;
   localparam int EARLY_FV   = 9;   // frame-valid rise one line early
   localparam int STOP       = 10;  // pixel clock stopped for 3 us
   localparam int BLANKING   = 11;  // the filter reports a frame start inside its self-timed rows
-  localparam int KINDS      = 12;
+  localparam int EARLY      = 12;  // line-valid rise one clock early
+  localparam int FIRST_EARLY = 13;  // first line of the frame one clock early
+  localparam int FV_WITH_LV = 14;  // frame valid rises with line valid in vertical blanking
+  localparam int KINDS      = 15;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -143,6 +146,21 @@ module tb_capture;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // FIFO AFTER A FAULT
+  // Reads halt before a pixel written at the fault point could reach the output, so the level
+  // at the FIFO's read side is checked instead. It must equal the queued pixels not yet delivered.
+  int fifo_checks = 0;
+
+  task automatic check_fifo_level(input int code);
+    int held, waiting;
+    held    = int'(u_dut.rd_level);
+    waiting = queue_tail - queue_head + ((bad == "held") ? 1 : 0);
+    if (held != waiting)
+      fail($sformatf("FIFO holds %0d pixels after fault code %0d, expected %0d", held, code, waiting));
+    $display("fault code %0d leaves %0d pixels in the FIFO", code, held);
+    fifo_checks++;
+  endtask
+
   // FILTER REPORT
   // One clk-domain pulse, as the filter gives it
   bit blanking_pending = 1'b0;
@@ -160,14 +178,14 @@ module tb_capture;
 
   function automatic int fault_code_of(input int kind);
     case (kind)
-      DROP, LATE, FIRST_DROP: return 1;
-      SHORT, LONG:            return 2;
-      EXTRA:                  return 3;
-      HIDDEN_FV, EARLY_FV:    return 4;
-      OUTSIDE:                return 5;
-      STOP:                   return 7;
-      BLANKING:               return 8;
-      default:                return 0;
+      DROP, LATE, FIRST_DROP, EARLY, FIRST_EARLY: return 1;
+      SHORT, LONG:                                return 2;
+      EXTRA:                                      return 3;
+      HIDDEN_FV, EARLY_FV, FV_WITH_LV:            return 4;
+      OUTSIDE:                                    return 5;
+      STOP:                                       return 7;
+      BLANKING:                                   return 8;
+      default:                                    return 0;
     endcase
   endfunction
 
@@ -222,6 +240,8 @@ module tb_capture;
         lv_start = LV_START;
         width    = ACT_W;
         if (fault_kind == LATE && y == fault_line) lv_start = LV_START + 1;
+        if ((fault_kind == EARLY && y == fault_line) || (fault_kind == FIRST_EARLY && y == 0))
+          lv_start = LV_START - 1;
         if (fault_kind == SHORT && y == fault_line) width = ACT_W - 1;
         if (fault_kind == LONG && y == fault_line) width = ACT_W + 1;
         x  = position - lv_start;
@@ -231,6 +251,7 @@ module tb_capture;
           lv = 1'b0;
         end
         if (fault_kind == LATE && y == fault_line && position == LV_START) mark_fault();
+        if (lv_start == LV_START - 1 && x == 0) mark_fault();
         if (fault_kind == SHORT && y == fault_line && x == width) mark_fault();
         if (fault_kind == LONG && y == fault_line && x == ACT_W) mark_fault();
         if (fault_kind == EXTRA && line == ACT_H + 1) begin
@@ -248,6 +269,11 @@ module tb_capture;
         if (fault_kind == BLANKING && y == fault_line && x == 100) begin
           mark_fault();
           blanking_pending = 1'b1;
+        end
+        if (fault_kind == FV_WITH_LV && line == FRAME_LINES - 1) begin
+          fv = x >= 0;
+          lv = x >= 0 && x < 8;
+          if (x == 0) mark_fault();
         end
         if (fault_kind == EARLY_FV && line == FRAME_LINES - 1) begin
           fv = 1'b1;
@@ -290,7 +316,8 @@ module tb_capture;
     if (!$value$plusargs("bad=%s", bad)) bad = "";
     if (bad == "spacing") spacing_min = 3;
     if (bad == "latency") latency_bound = 100.0;
-    plan = '{NONE, DROP, EXTRA, SHORT, LONG, HIDDEN_FV, OUTSIDE, LATE, FIRST_DROP, EARLY_FV, STOP, BLANKING};
+    plan = '{NONE, DROP, EXTRA, SHORT, LONG, HIDDEN_FV, OUTSIDE, LATE, FIRST_DROP, EARLY_FV, STOP, BLANKING,
+             EARLY, FIRST_EARLY, FV_WITH_LV};
 
     fork
       forever camera_frame();
@@ -317,9 +344,16 @@ module tb_capture;
       wait (line == 1);
       wait (fault_pending == 0 && corrupt);
       fault_kind = NONE;
+
+      // A stopped clock and short blanking are seen in clk_proc, and the write side runs on.
+      if (fault_code_of(plan[k]) < 7) begin
+        repeat (40) @(posedge clk);
+        check_fifo_level(fault_code_of(plan[k]));
+      end
+
       if (line > ACT_H + 2) wait (line == 2);
       wait (line == ACT_H + 4);
-      if (plan[k] == HIDDEN_FV || plan[k] == EARLY_FV) wait (line == ACT_H + 8);
+      if (plan[k] == HIDDEN_FV || plan[k] == EARLY_FV || plan[k] == FV_WITH_LV) wait (line == ACT_H + 8);
       repeat (600) @(posedge pclk);
       chain_reset();
       kinds_run++;
@@ -370,8 +404,8 @@ module tb_capture;
     if (pixels_checked < 10 * ACT_W * ACT_H) fail($sformatf("only %0d pixels delivered", pixels_checked));
     if (!pclk_alive) fail("pixel clock reported dead");
     if (errors == 0)
-      $display("PASS tb_capture: %0d pixels, %0d good frames, %0d faults, worst fault latency %0.0f ns",
-               pixels_checked, goods_seen, faults_seen, latency_max);
+      $display("PASS tb_capture: %0d pixels, %0d good frames, %0d faults, FIFO checked after %0d, worst fault latency %0.0f ns",
+               pixels_checked, goods_seen, faults_seen, fifo_checks, latency_max);
     else
       $display("FAIL tb_capture: %0d errors", errors);
     $finish;
