@@ -32,7 +32,7 @@ against the budgets, and rows T and V to Y were found while the upgrade was spec
      - LV low for one line at row 300, or a hidden FV rise. Lines still carry 1,024 pixels, rows count one late and patch rows 5..10 report 8 eighth-pixels of false y flow as valid. The fault shows only at FV fall, and recovery then overruns two frames.
      - high
      - Exact timing checks in pixel clocks (LV every 1,268, FV every 784 lines, 768 lines, no LV outside FV), a fault seen within one line, and a grid posted only if every line so far passed.
-     - top-level tests tb_fault_drop_line, tb_fault_extra_line, tb_fault_hidden_fv and tb_fault_lv_outside (camera flagged 4.8 us after the fault, its bytes 0x80, the other five exact); capture unit test with eleven fault kinds
+     - top-level tests tb_fault_drop_line, tb_fault_extra_line, tb_fault_hidden_fv and tb_fault_lv_outside (camera flagged 4.8 us after the fault, its bytes 0x80, the other five exact); capture unit test with fourteen fault kinds and the FIFO level after each fault at the pins
    * - R4
      - After RESET_N the sensor streams its longer default frame until the next frame start, so the first correct frame arrives about 53 ms after the fault.
      - high

@@ -116,5 +116,7 @@ Weaknesses
   random stimulus with no difference at any output (runs/ooc_units.md). They are not part of
   the repository, and the health unit sees a change of SCRIPT_LEN one clk_proc cycle later
   than before, which the interface notes state.
-- The capture unit test does not catch a mutant that removes the FIFO write gate
-  (``capture_write_gate``), although the top-level scenarios would see its effect on the flow.
+- The capture unit test checks the FIFO write gate by the FIFO's read-side level, a signal
+  inside the unit, because reads stop before a pixel written at the fault point could reach the
+  output. At every check the FIFO was empty, so no fault with a backlog still in the FIFO is
+  run.
