@@ -158,6 +158,8 @@ def script_lines(case):
         lines.append("spi_checks")
     if bench.get("spi_stress"):
         lines.append("spi_stress")
+    if bench.get("short_blanking"):
+        lines.append("short_blanking")
     if bench.get("powerup"):
         lines.append(f"powerup {int(bench['powerup'])}")
     if "fault_code" in bench:

@@ -44,6 +44,7 @@ module tb_camera #(
   longint start_offset = 0;             // clocks into the frame timing at the first XCLK edge
   string frame_prefix = "";             // <prefix><n>.raw.hex
   int    frames_available = 0;
+  int    blanking_need = 0;             // clocks from a frame's last pixel to the next frame's first, 0 unchecked
 
   // FAULT SCHEDULE
   int    fault_kind     [MAX_FAULTS];
@@ -69,6 +70,8 @@ module tb_camera #(
   real    first_restart_delay_ns = 0.0; // idle time before the blanking of the first restarted frame
   int     restarts_taken = 0;
   bit     arm_on_restart = 0;           // frames count from the first restart on
+  int     blanking_faults = 0;
+  real    blanking_fault_time [MAX_FRAMES];
 
   // SENSOR CONTROL
   logic [6:0]  i2c_address = 7'h10;
@@ -134,6 +137,7 @@ module tb_camera #(
   bit     late_previous = 0;
   int     lead_now = 20;
   int     late_gap = 0;
+  int     idle_clocks = -1;             // clocks since the last pixel of the programmed geometry, -1 none
 
   function automatic void load_frame(int index);
     int file_index;
@@ -220,6 +224,7 @@ module tb_camera #(
         restart_request = 0;
         default_mode = 1;
         default_frames = 0;
+        idle_clocks = -1;
         position = 0;
         begin_frame();
       end
@@ -252,6 +257,7 @@ module tb_camera #(
         if (arm_on_restart) armed = 1;
         late_previous = 0;
         lead_now = fv_lead;
+        idle_clocks = -1;
         restarts_taken++;
         current_w = act_w;
         current_h = act_h;
@@ -323,6 +329,24 @@ module tb_camera #(
         if (default_mode) d_next = 10'(line * 7 + column);
       end else begin
         d_next = '0;
+      end
+
+      // frame start inside the blanking need
+      if (!default_mode && active) begin
+        if (line == 0 && column == 0 && blanking_need > 0 && idle_clocks >= 0 && idle_clocks + 1 < blanking_need &&
+            frame_index >= 0 && frame_index < MAX_FRAMES) begin
+          frame_faulty[frame_index] = 1;
+          fault_time = $realtime + clock_to_out_ns;
+          fault_frame_seen = frame_index;
+          faults_applied++;
+          blanking_fault_time[blanking_faults] = fault_time;
+          blanking_faults++;
+          $display("%t tb_camera %0d: frame %0d starts %0d clocks after the last pixel of frame %0d, %0d needed",
+                   $realtime, INDEX, frame_index, idle_clocks + 1, frame_index - 1, blanking_need);
+        end
+        idle_clocks = 0;
+      end else if (idle_clocks >= 0 && !default_mode) begin
+        idle_clocks++;
       end
 
       // final active line

@@ -125,6 +125,7 @@ module tb_top;
   int    expect_sets = 1;
   real   timeout_ms = 50.0;
   bit    check_f8 = 1;
+  bit    short_blanking = 0;                // frames may start inside the filter's blanking need
   int    black [CAMERAS];
   int    shift [CAMERAS];
   int    cv [CAMERAS][5];
@@ -217,6 +218,7 @@ module tb_top;
         "expect_sets": expect_sets = get_int(handle);
         "timeout_us": timeout_ms = get_int(handle) / 1000.0;
         "check_f8": check_f8 = get_int(handle) != 0;
+        "short_blanking": short_blanking = 1;
         "spi_checks": spi_checks = 1;
         "spi_stress": spi_stress = 1;
         "powerup": powerup = get_int(handle);
@@ -541,8 +543,19 @@ module tb_top;
           f8_index[k]++;
         end
       end
+      if (short_blanking && dut.g_cam[k].u_chain.fault) f8_cut(k);
     end
   end
+
+  // The chain reset of a blanking fault cuts the self-timed rows of the frame before it, so the
+  // filter output of that frame is compared up to the fault.
+  task automatic f8_cut(int k);
+    if (f8_frame[k] < 0) return;
+    check(f8_errors[k] == 0 && f8_index[k] >= act_w * (act_h - 2),
+          $sformatf("camera %0d frame %0d filter output exact up to the fault (%0d of %0d pixels, %0d wrong)", k,
+                    f8_frame[k], f8_index[k], act_w * act_h, f8_errors[k]));
+    f8_frame[k] = -1;
+  endtask
 
   // PROBES: SOLVER AND SET TRACKING
   // The testbench keeps its own copy of the frame-set rules, driven by the posts seen at the solver,
@@ -566,6 +579,7 @@ module tb_top;
   function automatic void tracker_reset();
     oldest = 0;
     newest_seq = 0;
+    health_seen = 0;
     for (int k = 0; k < CAMERAS; k++) begin
       joined[k] = 0;
       cam_set[k] = 0;
@@ -689,12 +703,20 @@ module tb_top;
   int expected_fault_code = 0;
   int fault_code_seen [CAMERAS];
   int fault_code_errors = 0;
+  int chain_faults [CAMERAS];
+  int chain_faults_expected [CAMERAS];    // with the scenario's expected code
 `ifndef OFS_NETLIST
   for (genvar k = 0; k < CAMERAS; k++) begin : g_fault_probe
-    initial fault_code_seen[k] = 0;
+    initial begin
+      fault_code_seen[k] = 0;
+      chain_faults[k] = 0;
+      chain_faults_expected[k] = 0;
+    end
     always @(posedge dut.clk_proc) if (dut.g_cam[k].u_chain.fault) begin
       $display("%t camera %0d chain fault code %0d", $realtime, k, dut.g_cam[k].u_chain.fault_code);
       if (fault_code_seen[k] == 0) fault_code_seen[k] = int'(dut.g_cam[k].u_chain.fault_code);
+      chain_faults[k]++;
+      if (int'(dut.g_cam[k].u_chain.fault_code) == expected_fault_code) chain_faults_expected[k]++;
     end
   end
 `endif
@@ -918,6 +940,29 @@ module tb_top;
 
   int service_releases = 0;
 
+  // CAM_HEALTH as read at every CAM_FAULT and CAM_BACK, from no camera joined at reset. Under
+  // short blanking every loss is timed against the camera's latest fault at the pins.
+  int  health_seen = 0;
+  int  losses_seen [CAMERAS];
+  int  joins_seen [CAMERAS];
+
+  function automatic void note_health(int value, real irq_time);
+    real flagged;
+    for (int k = 0; k < CAMERAS; k++) begin
+      if (((health_seen >> k) & 1) && !((value >> k) & 1)) begin
+        losses_seen[k]++;
+        if (short_blanking) begin
+          flagged = irq_time > camera_fault_time[k] ? irq_time : $realtime;
+          check(camera_fault_time[k] > 0.0 && flagged - camera_fault_time[k] <= 25000.0,
+                $sformatf("camera %0d loss %0d flagged %.1f us after its fault (CAM_FAULT, CAM_HEALTH %02h)", k,
+                          losses_seen[k], (flagged - camera_fault_time[k]) / 1000.0, value));
+        end
+      end
+      if (!((health_seen >> k) & 1) && ((value >> k) & 1)) joins_seen[k]++;
+    end
+    health_seen = value;
+  endfunction
+
   task automatic service(real irq_time);
     int status, value;
     service_releases = reset_releases;
@@ -927,6 +972,7 @@ module tb_top;
     spi_write(16'h0004, status);
     if (status & 8'h02) begin
       spi_read(16'h0008, value);
+      note_health(value, irq_time);
       health = value;
       for (int k = 0; k < CAMERAS; k++)
         if (!((value >> k) & 1) && camera_enabled[k] && camera_fault_time[k] > 0.0 && fault_flag_time[k] < 0.0) begin
@@ -938,6 +984,7 @@ module tb_top;
     end
     if (status & 8'h04) begin
       spi_read(16'h0008, value);
+      note_health(value, irq_time);
       for (int k = 0; k < CAMERAS; k++)
         if (((value >> k) & 1) && !((health >> k) & 1)) begin
           back_time[k] = $realtime;
@@ -2384,6 +2431,7 @@ module tb_top;
     while (!timed_out && !all_cameras_past(frames - 1, act_h + 8)) #1000;
     #(20.0 * line_total * 20.0);
     host_enabled = 0;
+    host_off_time = $realtime;
     u_spi.wait_turn();
     u_spi.finish_turn();
     finish();
@@ -2529,6 +2577,7 @@ module tb_top;
     g_camera[K].u_camera.drift_limit_ns = camera_drift_limit_ps[K] / 1000.0; \
     g_camera[K].u_camera.frame_prefix = prefix; \
     g_camera[K].u_camera.frames_available = frames; \
+    g_camera[K].u_camera.blanking_need = short_blanking ? 2 * act_w + 7 : 0; \
     g_camera[K].u_camera.i2c_address = 7'(sensor_set[K] ? sensor_address[K] : 8'h10); \
     g_camera[K].u_camera.soft_reset_reg = 16'(sensor_set[K] ? sensor_soft_reg[K] : 16'h301A); \
     g_camera[K].u_camera.soft_reset_value = 16'(sensor_set[K] ? sensor_soft_value[K] : 16'h0001); \
@@ -2567,6 +2616,8 @@ module tb_top;
   `CAMERA_FIELD(camera_write_time, real, i2c_time[n])
   `CAMERA_FIELD(camera_restart_time, real, restart_time)
   `CAMERA_FIELD(camera_default_mode, bit, default_mode)
+  `CAMERA_FIELD(camera_blanking_faults, int, blanking_faults)
+  `CAMERA_FIELD(camera_blanking_time, real, blanking_fault_time[n])
 
   // clk_proc reset releases, each of which starts every camera
   int reset_releases = 0;
@@ -2681,6 +2732,116 @@ module tb_top;
     return -1.0;
   endfunction
 
+  // SHORT BLANKING
+  // Every frame start inside the filter's need is a loss with code 8, counted in FAULTS, flagged by
+  // CAM_FAULT and followed by a whole recovery attempt. A fault in the last microseconds of the run
+  // may not have reached the chain, the counter or the host yet, so counts are taken in a window.
+  // The camera model takes the specification's need of 2 ACT_W + 7 clocks, which holds 8 cycles for
+  // the capture FIFO, so a geometry within a few clocks of it may pass where a fault is predicted.
+  real host_off_time = 0.0;
+
+  function automatic int blanking_faults_before(int k, real time_ns);
+    int count;
+    count = 0;
+    for (int i = 0; i < camera_blanking_faults(k); i++) if (camera_blanking_time(k, i) < time_ns) count++;
+    return count;
+  endfunction
+
+  function automatic real first_rise_after(int k, real time_ns);
+    for (int i = 0; i < reset_rises[k]; i++) if (reset_rise_time[k][i] > time_ns) return reset_rise_time[k][i];
+    return -1.0;
+  endfunction
+
+  task automatic blanking_checks();
+    int value, predicted, length, first_attempt, first_write, attempts, writes, complete, a, n, expected_reg, expected_value;
+    real read_time, fall, rise, sequence_time;
+    bit start_ok, order_ok;
+    for (int k = 0; k < CAMERAS; k++) begin
+      if (!camera_enabled[k]) continue;
+      predicted = camera_blanking_faults(k);
+      check(predicted > 0, $sformatf("camera %0d: %0d frames start inside the blanking need of %0d clocks", k, predicted,
+                                     2 * act_w + 7));
+      if (predicted == 0) continue;
+`ifndef OFS_NETLIST
+      check(chain_faults[k] == chain_faults_expected[k] && chain_faults[k] <= predicted &&
+            chain_faults[k] >= blanking_faults_before(k, $realtime - 5000.0),
+            $sformatf("camera %0d: %0d chain faults, all of code %0d, for %0d predicted", k, chain_faults[k],
+                      expected_fault_code, predicted));
+`endif
+      read_time = $realtime;
+      spi_read(16'h011a + 16'h40 * k, value);
+      check(value >= blanking_faults_before(k, read_time - 5000.0) && value <= blanking_faults_before(k, $realtime),
+            $sformatf("camera %0d FAULTS reads %0d for %0d predicted", k, value, predicted));
+      check(losses_seen[k] >= blanking_faults_before(k, host_off_time - 30000.0) && losses_seen[k] <= predicted &&
+            joins_seen[k] >= losses_seen[k] && joins_seen[k] <= losses_seen[k] + 1,
+            $sformatf("camera %0d: %0d losses and %0d joins in CAM_HEALTH for %0d faults", k, losses_seen[k],
+                      joins_seen[k], predicted));
+
+      // one attempt per fault, RESET_N low within 5 us of it
+      first_attempt = 0;
+      while (first_attempt < camera_resets(k) && camera_reset_time(k, first_attempt) < camera_blanking_time(k, 0))
+        first_attempt++;
+      attempts = camera_resets(k) - first_attempt;
+      start_ok = attempts <= predicted && attempts >= blanking_faults_before(k, $realtime - 5000.0);
+      for (int i = 0; i < attempts && i < predicted; i++)
+        if (camera_reset_time(k, first_attempt + i) - camera_blanking_time(k, i) > 5000.0) start_ok = 0;
+      check(start_ok, $sformatf("camera %0d: %0d attempts for %0d faults, each RESET_N pulse within 5 us of its fault", k,
+                                attempts, predicted));
+
+      // soft reset, script and restart in order, the last attempt possibly still running
+      length = sensor_set[k] ? sensor_length[k] : DEFAULT_SCRIPT_LEN;
+      first_write = 0;
+      while (first_write < camera_writes(k) && camera_write_time(k, first_write) < camera_blanking_time(k, 0)) first_write++;
+      writes = camera_writes(k) - first_write;
+      complete = writes / (length + 2);
+      order_ok = attempts > 0 && (complete == attempts ||
+                 (complete == attempts - 1 && $realtime - camera_reset_time(k, camera_resets(k) - 1) <
+                                              1.01 * sequence_time_expected(k, length)));
+      for (int j = 0; j < writes && order_ok; j++) begin
+        a = first_attempt + j / (length + 2);
+        n = j % (length + 2);
+        if (n == 0) begin
+          expected_reg = sensor_set[k] ? sensor_soft_reg[k] : 16'h301A;
+          expected_value = sensor_set[k] ? sensor_soft_value[k] : 16'h0001;
+        end else if (n == length + 1) begin
+          expected_reg = sensor_set[k] ? sensor_restart_reg[k] : 16'h301A;
+          expected_value = sensor_set[k] ? sensor_restart_value[k] : 16'h10DE;
+        end else begin
+          expected_reg = script_reg(k, n - 1);
+          expected_value = script_value(k, n - 1);
+        end
+        if (a >= camera_resets(k) || camera_write_reg(k, first_write + j) != expected_reg ||
+            camera_write_value(k, first_write + j) != expected_value ||
+            camera_write_time(k, first_write + j) < camera_reset_time(k, a) ||
+            (a + 1 < camera_resets(k) && camera_write_time(k, first_write + j) > camera_reset_time(k, a + 1)))
+          order_ok = 0;
+      end
+      check(order_ok, $sformatf("camera %0d: %0d I2C writes after the first fault, %0d whole attempts of soft reset, %0d script writes and restart in order",
+                                k, writes, complete, length));
+
+      // pulse, wait and sequence time of the last whole attempt
+      if (complete > 0) begin
+        a = first_attempt + complete - 1;
+        fall = camera_reset_time(k, a);
+        rise = first_rise_after(k, fall);
+        sequence_time = camera_write_time(k, first_write + complete * (length + 2) - 1) - fall;
+        check(rise > 0.0 && rise - fall >= 1000.0 * reset_width_us[k] &&
+              camera_write_time(k, first_write + (complete - 1) * (length + 2)) - rise >= 1000.0 * reset_wait_us[k] &&
+              sequence_time <= 1.01 * sequence_time_expected(k, length),
+              $sformatf("camera %0d: last whole attempt with RESET_N low %.1f us (RESET_WIDTH %0d), restart write %.3f ms after the pulse began (%.3f ms expected)",
+                        k, (rise - fall) / 1000.0, reset_width_us[k], sequence_time / 1.0e6,
+                        sequence_time_expected(k, length) / 1.0e6));
+      end
+    end
+
+    // A camera joins with its first frame after a restart and faults at its second, so it never
+    // posts twice and every set closes empty.
+    spi_read(16'h0006, value);
+    check(set_interrupts == 0 && sets_closed == 0 && value == 0,
+          $sformatf("no set reported (%0d SET_READY, %0d sets closed by the testbench rules, SET_SEQ %0d)", set_interrupts,
+                    sets_closed, value));
+  endtask
+
   // SUMMARY
   function automatic real fault_end_time(int k);
     real duration;
@@ -2726,6 +2887,7 @@ module tb_top;
               $sformatf("camera %0d back (CAM_BACK) within %.3f ms of the end of its fault", k, recovery_budget_ms));
         recovery_checks(k);
       end
+    if (short_blanking) blanking_checks();
     for (int k = 0; k < CAMERAS; k++)
       if (camera_enabled[k] && camera_fault_time[k] < 0.0)
         check(camera_resets(k) == reset_releases &&
