@@ -147,7 +147,7 @@ against the budgets, and rows T and V to Y were found while the upgrade was spec
      - A frame whose vertical blanking is shorter than 4 ACT_W + 4 clk_proc cycles. The filter's two self-timed rows after the last line still run when the next frame's first pixels arrive, so the two meet in the line buffers and rows of both frames can be wrong while marked valid.
      - medium
      - A frame start inside the self-timed rows is capture fault 8, so the camera is lost and recovered. The minimum blanking in lines is given in the specification.
-     - chain unit tests tb_correct_filter (at the limit and one cycle inside it) and tb_blanking (capture, correction and filter from a camera model). No top-level scenario: with one geometry for all cameras, a single camera's short blanking trips the capture's line timing check first
+     - chain unit tests tb_correct_filter (at the limit and one cycle inside it) and tb_blanking (capture, correction and filter from a camera model); top-level test tb_fault_blanking (geometry one line below the need, fault 8 at every camera's second frame after a restart, counted in FAULTS, flagged and recovered, no set reported). A single camera's short blanking trips the capture's frame period or first-line check first, so the top-level test shortens the geometry of all six
    * - P
      - A sensor that needs 150,000 clocks (3 ms) after RESET_N before its first I2C access. The recovery step left about 17 µs for the pulse and the wait, so the soft reset is NACKed, every attempt fails and the camera never returns.
      - high

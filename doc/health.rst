@@ -112,6 +112,18 @@ The chain testbenches in ``tb/unit/chain`` check the limit from both sides:
   387 clocks leave 8 cycles to spare and pass (1,037 cycles measured against 1,029), and 383
   clocks are 7 cycles short and give fault 8 once.
 
+Capture checks the frame-valid period and the offset of the first line against the geometry
+registers, so a single camera cannot shorten its own blanking without fault 4 or fault 1
+coming first. At the top level the need is missed through the geometry itself. The scenario
+``tb_fault_blanking`` programs 161 frame lines at 160 active lines of 256 pixels and 320 clocks,
+one line below the need, so a frame starts 385 clocks after the last pixel of the one before
+against the 519 needed. On every camera the first frame after a restart passes and the second
+is fault 8. The scenario checks the code and the FAULTS count of every loss, CAM_FAULT within
+25 µs of the fault at the pins, one whole recovery attempt per loss, the filter output of every
+passing frame, flow 0x80 for every posted frame, and that no set is reported, because no camera
+posts twice between faults. The chain reset of each fault cuts the last 139 filter pixels of the
+frame before it, which no patch of the scenario's grid uses.
+
 =========== =====================================================================
 Fault code  Meaning (``fault_code`` of the chain, 4 bits)
 =========== =====================================================================
