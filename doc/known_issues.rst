@@ -21,10 +21,11 @@ Every part of release 2.0 is built.
 Tests not run or failing
 ------------------------
 
-- The filter blanking fault (capture fault 8) has no top-level scenario. Every camera shares one
-  geometry, so a single camera's short blanking at the pins trips the line timing check (fault
-  1) first. The fault is covered by the chain unit tests (tb_correct_filter at the limit and one
-  cycle inside it, tb_blanking from a camera model through capture, correction and filter).
+- The filter blanking fault (capture fault 8) is run at the top level only with all six
+  cameras faulting (``tb_fault_blanking``, a geometry one line below the filter's need), so no
+  other camera is seen to run on exact beside it. A single camera cannot shorten its own
+  blanking at the pins without the capture's frame-period or first-line check (fault 4 or 1)
+  firing first. That was read from the capture RTL and not run.
 - The fallback boot of the golden image is a device feature and cannot be simulated. The flash
   tests show that an update cut at any point leaves 0xFF at address 0.
 - The netlist smoke test runs in ``make release`` only (about 18 minutes with synthesis). It
@@ -116,6 +117,10 @@ Weaknesses
   random stimulus with no difference at any output (runs/ooc_units.md). They are not part of
   the repository, and the health unit sees a change of SCRIPT_LEN one clk_proc cycle later
   than before, which the interface notes state.
+- A fault 8 resets the chain inside the filter's self-timed rows, so the last two filtered rows
+  of the frame before it (139 pixels in ``tb_fault_blanking``) are cut although capture counted
+  that frame good. No patch of that scenario's grid uses them. A grid whose last patch row
+  reaches ACT_H - 1 was not run with the fault.
 - The capture unit test checks the FIFO write gate by the FIFO's read-side level, a signal
   inside the unit, because reads stop before a pixel written at the fault point could reach the
   output. At every check the FIFO was empty, so no fault with a backlog still in the FIFO is

@@ -34,8 +34,8 @@ def load_runner():
 
 
 # The recovery scenarios run longest, so they start first. tb_recovery_persist alone takes about
-# 1,000 s, longer than the other 32 take on eleven cores (about 850 s), so it sets the end of the
-# check and runs one nice step above the rest.
+# 1,000 s, longer than all the others on eleven cores (about 850 s for 32 of them), so it sets
+# the end of the check and runs one nice step above the rest.
 TAIL = "recovery_persist"
 NICE_STEP = 5
 
