@@ -8,10 +8,8 @@ Missed targets
 --------------
 
 No target of the specification is missed. The last one missed, CI within twenty minutes on a
-clean checkout, is met since 3aa91b0 with 16 min 56 s on an idle machine
-(runs/ci_clean_checkout.md). On the release 2.0 commit 659ca5e itself CI failed one planted-bug
-row on a time-out and took 21 min 29 s, and ``make release`` has not been run on 3aa91b0,
-which has the same RTL, constraints and release flow.
+clean checkout, is met on the release 2.0 commit 4b0dbda with 17 min 2 s
+(runs/ci_clean_checkout.md).
 
 Unbuilt parts
 -------------
@@ -38,9 +36,10 @@ Tests not run or failing
 - In the full-size recovery runs the 12 ms loss ends before the first attempt releases the
   chain, so no retry with the longest reset wait is run at full size. The retry itself is run at
   short frames (tb_recovery_persist).
-- The IMU unit test's fault-injection target was not run in one piece. Modes 1 to 8 ran in full
-  and modes 9 to 11 on their own group, and every one was caught except mode 4 (MISO one cycle
-  late), which stays inside the reader's sampling margin and is no fault of this design.
+- The IMU unit test's fault-injection target (``make -C tb/unit/imu inject``) fails. It ran in
+  one piece on the release RTL in 104 minutes, and every injected fault was caught except mode 4
+  (MISO one cycle late), which stays inside the reader's sampling margin and is no fault of this
+  design. Mode 8 alone took 79 minutes.
 - The event log of the top-level testbench has no reset event. The testbench starts a new log at
   every clk_proc reset and the post-check replays each log alone.
 - Scripted testbench events run one after another in script order, because Verilator gave

@@ -3,6 +3,27 @@
 Each run below cloned the commit into an empty folder and ran `.ci/run` with HOME set to an
 empty folder and no other environment but PATH.
 
+## Release 2.0 (commit 4b0dbda)
+
+4b0dbda is the commit on which `make release` passed (runs/release_2.0.md). CI ran on a clean
+checkout after the release run had ended, with one single-threaded IMU fault-injection
+simulation beside it, and every check passed in 17 min 2 s (1,022 s):
+
+```
+PASS top-coverage (1021 s)
+PASS implementation (997 s)
+PASS planted (505 s)
+PASS unit-imu (473 s)
+PASS unit-chain (451 s)
+PASS fourstate (323 s)
+26 passed, 0 failed
+planted bugs: 5 caught, 0 missed, 1 equivalent
+```
+
+The 33 short-frame scenarios covered 95.1% of the RTL lines (3,171 of 3,334), with
+tb_recovery_persist the last to end at 783 s. The pack check's refinement took 262 s, and its
+timing figures (clk_proc 87.04 MHz with router2 and `--no-tmdriv`) are not judged.
+
 ## Commit 3aa91b0, pack check without timing-driven placement and routing
 
 The pack check now runs nextpnr with `--no-tmdriv` besides router2 and `--timing-allow-fail`.

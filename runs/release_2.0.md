@@ -1,10 +1,14 @@
 # Release 2.0
 
-`make release` (scripts/release.sh) ran on commit 659ca5e in a fresh clone with an empty build
-folder and ended `release 659ca5e: PASS` after 108 minutes. A first run on ecf4c91, the same
-flow on the RTL before the last two timing fixes, also ended PASS (section below). The
-sign-off list comes from the run on 659ca5e, from the clean-checkout CI run
-(runs/ci_clean_checkout.md) and from the derotation accuracy run (runs/accuracy_derotation.md).
+Release 2.0 is commit 4b0dbda. `make release` (scripts/release.sh) ran on it in a fresh clone
+with an empty build folder and ended `release 4b0dbda: PASS` after 112 minutes. 4b0dbda has the
+RTL, constraints and release flow of 659ca5e, on which the same run had passed in 108 minutes,
+and the two runs agree byte for byte: the same synthesis key, the same nextpnr report on each of
+the four seeds, the same seed-2 bitstream and factory flash image, and the same crossing table.
+The figures below therefore hold for both runs. A first run on ecf4c91, before the last two
+timing fixes, also ended PASS (section below). The sign-off list comes from the release runs,
+from the clean-checkout CI run of 4b0dbda (runs/ci_clean_checkout.md) and from the derotation
+accuracy run (runs/accuracy_derotation.md).
 
 ## Differences from release 1.0
 
@@ -109,7 +113,7 @@ plan, then the upgrade's named crossings:
 | tb_fullsize_recovery_1ms | PASS, 112 checks | camera 3 back 32.89 ms after a 1 ms clock loss ended (limit 39.8 ms), 32-write script, RESET_WAIT 10,700 µs, other five exact |
 | tb_fullsize_recovery_12ms | PASS, 112 checks | camera 3 back 21.89 ms after a 12 ms loss ended, other five exact |
 | tb_fullsize_powerup, no host writes | PASS, 81 checks | first set 43.27 ms after the reset release, first set with all six cameras 63.15 ms |
-| netlist smoke test, basic scenario | PASS, 110 checks | synthesized netlist with the project's cell models and the IMU model, 691 s of simulation |
+| netlist smoke test, basic scenario | PASS, 110 checks | synthesized netlist with the project's cell models and the IMU model, 619 s of simulation (691 s on 659ca5e) |
 | full-length flash update, seed 2's own bitstream | PASS, 5,064 checks | 1,276,001 bytes, 20 sector erases, 4,985 page programs, every sector CRC matches, simulated time 7.78 s at 25 MHz with 0.7 ms per page and 150 ms per sector (assumed typical times), 0 flash-model errors |
 
 The recovery runs print "first set with all six cameras not measured", because camera 3 is
@@ -123,12 +127,12 @@ of seed 2 as the update, `scripts/flash_image.py` wrote the image and its check 
 
 ```
 flash_image: update 1276001 bytes at 0x000000, golden 1253950 bytes at 0x400000, jump table at 0xFFFF00
-flash_image: .../build/release/659ca5e/factory.bin: layout good
+flash_image: .../build/release/4b0dbda/factory.bin: layout good
 ```
 
 ## Unit sizes against release 1.0
 
-`python3 scripts/unit_size.py ofs_solver ofs_host` on 659ca5e (runs/unit_size.md):
+`python3 scripts/unit_size.py ofs_solver ofs_host` on 659ca5e, which has the RTL of 4b0dbda (runs/unit_size.md):
 
 | Unit | 1.0 | 2.0 | Growth | Allowance | Result |
 |---|---|---|---|---|---|
@@ -137,15 +141,13 @@ flash_image: .../build/release/659ca5e/factory.bin: layout good
 
 ## Other sign-off checks
 
-- CI on a clean checkout of the release commit, beside two of the release's nextpnr runs:
-  25 passed, 1 failed in 21 min 29 s. The failure is planted-bug row 2, whose host unit run
-  went past the check's 900 s limit. The host unit testbench now stops at its 40th failure
-  (c16cd92), and the pack check runs without timing-driven placement and routing (3aa91b0).
-  CI on 3aa91b0, with the release's RTL, constraints and release flow, passed every check on an
-  idle machine in 16 min 56 s with the row caught (runs/ci_clean_checkout.md). `make release`
-  was not rerun on 3aa91b0.
+- CI on a clean checkout of 4b0dbda: 26 passed, 0 failed in 17 min 2 s, inside the twenty
+  minutes (runs/ci_clean_checkout.md). On 659ca5e CI had failed planted-bug row 2 on a time-out
+  and taken 21 min 29 s, which c16cd92 (the host unit testbench stops at its 40th failure) and
+  3aa91b0 (the pack check without timing-driven placement and routing) fixed.
 - Line coverage of the RTL by the 33 short-frame scenarios: 95.1% (3,171 of 3,334 lines), the
-  derotation unit, solver and flow buffer 100%, IMU reader 99.5%, flash engine 95.0% (same runs).
+  derotation unit, solver and flow buffer 100%, IMU reader 99.5%, flash engine 95.0% (CI on
+  4b0dbda).
 - Four-state run in Icarus: no unknown control output after reset (same runs).
 - Host unit mutants (tb/unit/host/mutants.py) on the release's host RTL: every group passes on
   the unbroken unit and all 35 mutants are caught, run in five parts side by side after two
@@ -183,12 +185,12 @@ That RTL is 659ca5e.
 
 ## What failed and what was not run
 
-- The release commit's CI failed one check, the planted bug of row 2, which ran past the
-  check's time limit, and took 21 min 29 s (runs/ci_clean_checkout.md). CI passed in 16 min
-  56 s on 3aa91b0, which changes the host unit testbench and the CI pack flags only.
+- On 659ca5e, CI failed the planted bug of row 2, which ran past the check's time limit, and
+  took 21 min 29 s (runs/ci_clean_checkout.md). The two fixes are in 4b0dbda, whose CI passed.
 - The fallback boot of the golden image is a device feature and cannot be simulated. Whether
   it needs the multi-boot bit in the update image is not known and must be tried on a board
   (doc/flash.rst).
-- The filter blanking fault has no top-level scenario, only unit tests.
+- The filter blanking fault had no top-level scenario in the release commit, only unit tests.
+  tb_fault_blanking was added after it and is not part of this record.
 - The netlist smoke test runs the basic scenario only, with the flash model held idle.
 - No board was built or measured. Every figure here is from simulation, synthesis and nextpnr.
