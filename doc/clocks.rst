@@ -161,7 +161,7 @@ bound on its routed delay, checked against the routed timing report. nextpnr giv
 of each pair of clocks, so the measured column holds that pair's worst routed delay, which bounds
 every crossing of the pair (runs/pnr_closure_3.md, RTL of commit 0b9663c with the floorplan of
 commit a393d42, seed 2, listed by scripts/crossings.py). The same listing of the release run
-(74cbc6c, seed 2) is in runs/release_1.0.md, and that of release 2.0 (659ca5e, seed 2) in
+(74cbc6c, seed 2) is in runs/release_1.0.md, and that of release 2.0 (4b0dbda, seed 2) in
 runs/release_2.0.md. Every pair stays within its bound in both.
 
 The upgrade's crossings are checked by name as well. ``scripts/crossings.py`` takes a run
@@ -255,15 +255,15 @@ named crossings measure as in the table below.
    * - imu_int, asynchronous pin to clk_proc
      - two flip-flops in clk_proc (``ofs_sync``) and a rising-edge detector, the pin reaching only the first flop
      - single bit below 10 ns
-     - 2.54 ns, pad to the first flop (659ca5e, seed 2)
+     - 2.54 ns, pad to the first flop (4b0dbda, seed 2)
    * - imu_miso capture
      - none. The IOLOGIC input register on clk_proc captures the pin one cycle after SCK rises there. The IMU launches MISO on a falling edge of our own SCK, which clk_proc makes, so the pin is synchronous to clk_proc with a bounded delay
      - pin to input register: the MISO setup and hold of the I/O budget (I/O timing notes, IMU port). Input register to the reader: one clk_proc period
-     - pin side by the I/O budget only. 4.19 ns from the input register to the reader, timed by nextpnr (659ca5e, seed 2)
+     - pin side by the I/O budget only. 4.19 ns from the input register to the reader, timed by nextpnr (4b0dbda, seed 2)
    * - frame starts into the angle store
      - none. ``cam_sof`` is formed in clk_proc from the read side of the capture FIFO, after the capture crossing, and the angles, tick count and upgrade settings are clk_proc registers that hold still while it is handled
      - none, within clk_proc. The check fails if a ``cam_sof`` net is launched by a pixel clock
-     - 4.62 ns, launched and captured on clk_proc for all six cameras (659ca5e, seed 2)
+     - 4.62 ns, launched and captured on clk_proc for all six cameras (4b0dbda, seed 2)
    * - PLL lock
      - reset synchronizer of each domain
      - none, assertion is asynchronous and release is timed in each domain

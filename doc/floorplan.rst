@@ -175,7 +175,7 @@ Fill with the upgrade
 
 The upgrade is placed with the same rectangles, which ``scripts/release_diff.py`` finds
 unchanged against release 1.0. The table is the script's ``floorplan.txt`` of seed 2 of the
-release 2.0 run (commit 659ca5e, runs/release_2.0.md), counted as in the table above.
+release 2.0 run (commit 4b0dbda, runs/release_2.0.md), counted as in the table above.
 
 .. list-table::
    :header-rows: 1

@@ -275,7 +275,7 @@ IMU CS_N high between transfers                  100 min        assumed (part cl
 Every IMU check passes with the assumed figures. The figures of the part must be taken from its
 data sheet once it is chosen.
 
-As built, in the routed design of the release 2.0 run (659ca5e, seed 2, runs/release_2.0.md),
+As built, in the routed design of the release 2.0 run (4b0dbda, seed 2, runs/release_2.0.md),
 the four IMU pins sit in their I/O cells with IOLOGIC registers (imu_sck, imu_cs_n and imu_mosi
 in X126/Y41, imu_miso in X126/Y38), where the budget puts them. We read the detailed timing
 report of that run:

@@ -27,7 +27,7 @@ Tests not run or failing
 - The fallback boot of the golden image is a device feature and cannot be simulated. The flash
   tests show that an update cut at any point leaves 0xFF at address 0.
 - The netlist smoke test runs in ``make release`` only (about 18 minutes with synthesis). It
-  passed on 659ca5e with the IMU model (basic scenario, 110 checks). Its flash model is held
+  passed on 4b0dbda with the IMU model (basic scenario, 110 checks). Its flash model is held
   idle, because the netlist has no net for the clock inside USRMCLK.
 - The top-level flash scenario uses a short image and program and erase times cut to 20 µs and
   100 µs. The full-length update with the assumed typical times runs in the flash unit

@@ -117,7 +117,7 @@ neither is open under the rule that the host's ports and registers stay as they 
 
 ## Release 2.0
 
-RTL of commit 659ca5e, the release commit, `python3 scripts/unit_size.py ofs_solver ofs_host`.
+RTL of commit 659ca5e, the same as that of the release commit 4b0dbda, `python3 scripts/unit_size.py ofs_solver ofs_host`.
 The solver is unchanged since 988b7a3. The host's flow buffer keeps the write stage's camera
 state in four flops instead of a 6:1 select, and the IMU reader registers its timer restart,
 which saves six LUTs.
