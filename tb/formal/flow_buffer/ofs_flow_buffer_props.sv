@@ -1,0 +1,73 @@
+// Formal properties of the flow buffer's bank choice, bound into ofs_flow_buffer.
+module ofs_flow_buffer_props (
+  input logic       clk,
+  input logic       rst,
+  input logic       flow_valid,
+  input logic [2:0] flow_cam,
+  input logic       res_valid,
+  input logic [2:0] res_cam,
+  input logic       mid_valid,
+  input logic [2:0] mid_cam,
+  input logic       wr_valid,
+  input logic [2:0] wr_cam,
+  input logic [5:0] wr_leave,
+  input logic [5:0] joined,
+  input logic [5:0] ahead,
+  input logic [1:0] bank_open,
+  input logic [1:0] bank_next,
+  input logic [1:0] bank_newest,
+  input logic [1:0] bank_read,
+  input logic       wr_joined,
+  input logic       wr_joined_ahead,
+  input logic       write_now,
+  input logic [1:0] write_bank
+);
+
+  // RESET
+  // The proof starts in reset, and rst is free after the first cycle (Host interface, Host unit
+  // ports).
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) started <= 1'b1;
+
+  always @(*) begin
+    if (!started) assume (rst);
+  end
+
+  // INPUT CONTRACT
+  // A result carries one of the six cameras (Host interface, Host unit ports, flow_cam). Every
+  // other input is free, cam_leave and the bus strobes included.
+  always @(*) begin
+    if (flow_valid) assume (flow_cam < 3'd6);
+  end
+
+  always_ff @(posedge clk) begin
+    if (started && !rst) begin
+      // NO_RW_CHECK PREMISE
+      if (write_now) read_not_written: assert (bank_read != write_bank);
+
+      // EARLY COPIES
+      early_write_now: assert (write_now == (wr_valid && joined[wr_cam] && !wr_leave[wr_cam]));
+      if (wr_valid) begin
+        early_joined:       assert (wr_joined == joined[wr_cam]);
+        early_joined_ahead: assert (wr_joined_ahead == (joined[wr_cam] && ahead[wr_cam]));
+        early_write_bank:   assert (write_bank == (ahead[wr_cam] ? bank_next : bank_open));
+      end
+    end
+  end
+
+  // INDUCTION INVARIANTS
+  always_ff @(posedge clk) begin
+    if (started && !rst) begin
+      open_not_next: assert (bank_open != bank_next);
+      newest_apart:  assert (bank_newest != bank_open && bank_newest != bank_next);
+      read_apart:    assert (bank_read != bank_open && bank_read != bank_next);
+      if (res_valid) res_camera: assert (res_cam < 3'd6);
+      if (mid_valid) mid_camera: assert (mid_cam < 3'd6);
+      if (wr_valid)  wr_camera:  assert (wr_cam < 3'd6);
+    end
+  end
+
+endmodule
+
+bind ofs_flow_buffer ofs_flow_buffer_props props (.*);
