@@ -19,7 +19,7 @@ start() {
     echo "$? $((SECONDS - began))" > "$log_dir/$name.rc" ) &
 }
 
-for tool in yosys nextpnr-ecp5 ecppack verilator iverilog verilator_coverage; do
+for tool in yosys nextpnr-ecp5 ecppack verilator iverilog verilator_coverage sby; do
   start "tool-$tool" sh -c "command -v $tool"
 done
 
@@ -41,6 +41,7 @@ start tb-selftest  make --no-print-directory -C tb/top selftest
 start pins         make --no-print-directory pins
 start release-checks make --no-print-directory release-checks
 start fourstate    make --no-print-directory -C tb/fourstate
+start formal       make --no-print-directory -C tb/formal/flow_buffer
 start planted      python3 scripts/planted_bugs.py run --jobs 4
 wait
 
