@@ -771,6 +771,25 @@ for the new O + 1 is one that holds none of the other three, so neither the set 
 the newest set is ever written. Present masks are cleared when a bank is taken for a new set.
 The flow RAM is not cleared, because the present mask decides what is read.
 
+Because the latched and newest banks are never written, the flow RAM blocks are marked
+``no_rw_check`` and synthesis adds no address compare or bypass between the read and the write
+port. We prove this premise with SymbiYosys (``make -C tb/formal/flow_buffer``) on the RTL of
+``ofs_flow_buffer`` read with SYNTHESIS defined, as synthesis reads it, from reset and by
+k-induction of depth 2. The proof shows that the RAM is never written in the bank that its read
+port addresses, and that the registered copies of the writing camera's state (write enable,
+joined, joined and ahead, write bank) always equal the set state they copy. It rests on two
+assumptions:
+
+- The first cycle is a reset. ``rst`` is free after it.
+- A result with ``flow_valid`` names a camera from 0 to 5. Without this, a result of camera 6
+  or 7 reads the joined and ahead flags out of range and the copies can differ.
+
+Every other input is free, so the proof covers any order of posts, ``cam_leave`` pulses and host
+reads. The induction adds invariants of its own. O and O + 1 are different banks, neither the
+newest nor the read bank is one of them, and a valid result in the pipeline carries a camera
+below 6. The same target runs a copy of the flow buffer whose free bank may be the latched one,
+and it passes only when that copy gives a counterexample.
+
 After reset SET_SEQ and SET_PRESENT read 0 and the latched bank reads as absent. Set 0
 closes as soon as the first camera joins and is dropped, because no camera is present in it, so
 the first set the host is told of is set 1. A set closes empty again when every joined camera
