@@ -94,9 +94,13 @@ Weaknesses
   would fail on a NACK.
 - yosys merges identical flip-flops even with ``keep``, so the per-unit reset copies in
   ``ofs_chain`` are probably merged back into one net per chain.
-- The flow RAM is marked ``no_rw_check``, because a bank being read is never the bank being
-  written. That premise is a simulation check in the flow buffer, run in every scenario, and is
-  not proved.
+- The proof of the flow RAM's ``no_rw_check`` premise (``tb/formal/flow_buffer``) assumes that
+  every result names a camera from 0 to 5. The solver's arbiter counts cameras modulo 6, but the
+  flow buffer itself does not guard against camera 6 or 7.
+- After CS_N rises, the latched read bank follows the newest set one clk_proc cycle late. A
+  read whose first data byte came in that cycle would be served from the set it had latched
+  before. The SPI framing puts 32 SCK periods between the two, so this was judged unreachable by
+  reading the RTL and was not simulated.
 - The frame-delay port's own vertical-blanking need is not derived. It is well below the 16
   lines of the full-size frame, and the short-frame scenarios run with 16 lines too.
 - The read stream FIFOs run at 486 to 508 of 512 words in the full-size in-phase run. They are

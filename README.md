@@ -36,7 +36,8 @@ ecppack. The documents are in doc/:
 ## Build and test
 
 The tools are yosys 0.69 with read_slang, nextpnr-ecp5 0.11 with the Trellis database,
-ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.11 with numpy.
+ecppack, Verilator 5.046, Icarus Verilog 13, SymbiYosys 0.68 with Yices 2.7 and Python 3.11
+with numpy.
 
 ```
 make check           # every check, ending with "N passed, N failed"; this is what .ci/run calls
@@ -50,12 +51,12 @@ make release         # every sign-off stage in a fresh clone of HEAD (about two 
 
 `make check` runs lint, the model tests and the accuracy test, every unit testbench (the flash
 engine with its flash model, the IMU reader with its own IMU model and the solver's derotation
-against the model included), the model self-tests, the pin check, the 33 top-level scenarios on
-short frames with line coverage, the four-state run, the planted-bug check and, side by side
-with them, synthesis, place and route and packing of the whole design. CI packs with nextpnr's
-router2, `--timing-allow-fail` and `--no-tmdriv` to stay near twenty minutes, so its timing
-figures are not sign-off figures. Every generated file goes to `build/`, and stages are keyed by the content of
-their inputs.
+against the model included), the model self-tests, the pin check, the 34 top-level scenarios on
+short frames with line coverage, the four-state run, the flow buffer's bank proof in
+SymbiYosys, the planted-bug check and, side by side with them, synthesis, place and route and
+packing of the whole design. CI packs with nextpnr's router2, `--timing-allow-fail` and
+`--no-tmdriv` to stay near twenty minutes, so its timing figures are not sign-off figures.
+Every generated file goes to `build/`, and stages are keyed by the content of their inputs.
 
 `make release` (scripts/release.sh) clones HEAD into `build/release/<commit>` with an empty
 build folder. It compares the pin and I/O standard lines, the PLL parameters, the floorplan
