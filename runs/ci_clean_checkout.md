@@ -3,6 +3,30 @@
 Each run below cloned the commit into an empty folder and ran `.ci/run` with HOME set to an
 empty folder and no other environment but PATH.
 
+## Commit c922c82, blanking scenario and flow buffer proof after release 2.0
+
+Two testbench additions after the release commit lengthen CI. The top-level scenario
+tb_fault_blanking takes 159 to 174 s, and the flow buffer proof adds two checks (the sby tool and
+the proof, 8 s). On 4678e90, with the scenario but before the proof, CI passed 26 of 26 in 18 min
+47 s (1,127 s), the coverage check at 1,126 s being the longest. On c922c82, the machine idle
+apart from this run, every check passed in 17 min 38 s (1,058 s):
+
+```
+PASS top-coverage (1058 s)
+PASS implementation (1023 s)
+PASS planted (529 s)
+PASS unit-imu (493 s)
+PASS unit-chain (480 s)
+PASS formal (8 s)
+28 passed, 0 failed
+planted bugs: 5 caught, 0 missed, 1 equivalent
+```
+
+The 34 scenarios covered 95.3% of the RTL lines (3,178 of 3,334). The coverage check is now set
+by the other 33 scenarios rather than tb_recovery_persist (819 s after a 114 s build), because
+their run time on eleven runners has grown past it. Ordering them longest first was worked out on
+the measured times of 4678e90 and would gain about 24 s, so it was not done.
+
 ## Release 2.0 (commit 4b0dbda)
 
 4b0dbda is the commit on which `make release` passed (runs/release_2.0.md). CI ran on a clean
