@@ -160,6 +160,8 @@ def script_lines(case):
         lines.append("spi_stress")
     if bench.get("short_blanking"):
         lines.append("short_blanking")
+    if bench.get("delay_late"):
+        lines.append("delay_late")
     if bench.get("powerup"):
         lines.append(f"powerup {int(bench['powerup'])}")
     if "fault_code" in bench:
@@ -380,7 +382,8 @@ def post_simulation(case, folder, quiet=False):
 
 
 def run_case(name, quiet=False, planted=False, planted_reads=False):
-    path = os.path.join(CASES, f"{name}.json" if name.startswith("fullsize_") else f"tb_{name}.json")
+    # Full-size and extra scenarios keep their own prefix, so the default list leaves them out.
+    path = os.path.join(CASES, f"{name}.json" if name.startswith(("fullsize_", "extra_")) else f"tb_{name}.json")
     with open(path) as handle:
         case = json.load(handle)
     folder = os.path.join(BUILD, name)

@@ -219,6 +219,7 @@ module tb_top;
         "timeout_us": timeout_ms = get_int(handle) / 1000.0;
         "check_f8": check_f8 = get_int(handle) != 0;
         "short_blanking": short_blanking = 1;
+        "delay_late": delay_late = 1;
         "spi_checks": spi_checks = 1;
         "spi_stress": spi_stress = 1;
         "powerup": powerup = get_int(handle);
@@ -377,7 +378,7 @@ module tb_top;
   function automatic int expected_reference(int k, int n);
     int result;
     real previous_start, this_end, margin;
-    if (n <= 0 || n >= MAX_FRAMES) return REF_INVALID;
+    if (n <= 0 || n >= MAX_FRAMES || delay_late) return REF_INVALID;
     result = REF_VALID;
     margin = 10.0 * line_total * 20.0;
     previous_start = camera_start(k, n - 1);
@@ -721,6 +722,58 @@ module tb_top;
   end
 `endif
 
+  // PROBES: REFERENCE ROWS 0..7
+  // Times at the frame-delay port from the last pixel of a frame: first word of the read pass
+  // taken, rows 0..7 in the buffer and the next frame's first pixel. A late start counts a frame
+  // whose rows were not all in the buffer at its first pixel.
+  bit  delay_late = 0;                    // every frame's rows 0..7 are expected late
+  real pass_first_max = -1.0;
+  real rows_ready_max = -1.0;
+  real port_gap_min = 1.0e12;
+  real rows_slack_min = 1.0e12;
+  int  rows_timed = 0;
+  int  late_starts [CAMERAS];
+  int  delay_starts [CAMERAS];
+`ifndef OFS_NETLIST
+  for (genvar k = 0; k < CAMERAS; k++) begin : g_rows_probe
+    real eof_time, first_time, ready_time;
+    bit  was_prefetched;
+    initial begin
+      late_starts[k] = 0;
+      delay_starts[k] = 0;
+      eof_time = -1.0;
+    end
+    always @(posedge dut.clk_proc) begin
+      if (dut.g_cam[k].u_chain.u_delay.rst) begin
+        eof_time = -1.0;
+      end else begin
+        if (dut.g_cam[k].u_chain.u_delay.pix_valid && dut.g_cam[k].u_chain.u_delay.pix_eof) begin
+          eof_time = $realtime;
+          first_time = -1.0;
+          ready_time = -1.0;
+        end
+        if (dut.g_cam[k].u_chain.u_delay.pf_take && dut.g_cam[k].u_chain.u_delay.seeking && first_time < 0.0)
+          first_time = $realtime;
+        if (dut.g_cam[k].u_chain.u_delay.prefetched && !was_prefetched) ready_time = $realtime;
+        if (dut.g_cam[k].u_chain.u_delay.prefetch_late) late_starts[k]++;
+        if (dut.g_cam[k].u_chain.u_delay.start_now) begin
+          delay_starts[k]++;
+          if (eof_time > 0.0 && dut.g_cam[k].u_chain.u_delay.armed) begin
+            if ($realtime - eof_time < port_gap_min) port_gap_min = $realtime - eof_time;
+            if (first_time > 0.0 && first_time - eof_time > pass_first_max) pass_first_max = first_time - eof_time;
+            if (ready_time > 0.0) begin
+              rows_timed++;
+              if (ready_time - eof_time > rows_ready_max) rows_ready_max = ready_time - eof_time;
+              if ($realtime - ready_time < rows_slack_min) rows_slack_min = $realtime - ready_time;
+            end
+          end
+        end
+      end
+      was_prefetched = dut.g_cam[k].u_chain.u_delay.prefetched;
+    end
+  end
+`endif
+
   // Cameras leave the set tracker when their fault reaches the pins.
   for (genvar k = 0; k < CAMERAS; k++) begin : g_leave
     always @(camera_fault_time[k]) if (camera_fault_time[k] > 0.0) begin
@@ -996,7 +1049,7 @@ module tb_top;
       refused_seen = 1;
       check(expect_refused, "REFUSED raised only where expected");
     end
-    if (status & 8'h20) check(expect_mem_error, "MEM_ERROR raised only where expected");
+    if (status & 8'h20) check(expect_mem_error || delay_late, "MEM_ERROR raised only where expected");
     if (status & 8'hc0) imu_irq(status);
     if (status & 8'h01) begin
       if (first_set_time < 0.0) first_set_time = irq_time;
@@ -2842,6 +2895,27 @@ module tb_top;
                     sets_closed, value));
   endtask
 
+  // Without a clk_mem reset every frame start finds rows 0..7 in the buffer. Under delay_late
+  // every start after a camera's first is late.
+  task automatic rows_checks();
+    if (rows_timed > 0)
+      $display("tb_top: rows 0..7 of %0d passes: first word at most %.0f and rows ready at most %.0f clk_proc cycles after the last pixel at the port, next frame at least %.0f cycles after it, %.0f cycles to spare",
+               rows_timed, pass_first_max / 10.0, rows_ready_max / 10.0, port_gap_min / 10.0, rows_slack_min / 10.0);
+    else if (port_gap_min < 1.0e12)
+      $display("tb_top: rows 0..7 ready at no frame start, first word at most %.0f clk_proc cycles after the last pixel at the port, next frame at least %.0f cycles after it",
+               pass_first_max / 10.0, port_gap_min / 10.0);
+    for (int k = 0; k < CAMERAS; k++) begin
+      if (!camera_enabled[k]) continue;
+      if (delay_late)
+        check(late_starts[k] > 0 && late_starts[k] == delay_starts[k] - 1,
+              $sformatf("camera %0d rows 0..7 late at %0d of %0d frame starts, every start after the first", k,
+                        late_starts[k], delay_starts[k]));
+      else if (mem_resets == 0)
+        check(late_starts[k] == 0, $sformatf("camera %0d rows 0..7 in the buffer at every frame start (%0d late)", k,
+                                             late_starts[k]), 0);
+    end
+  endtask
+
   // SUMMARY
   function automatic real fault_end_time(int k);
     real duration;
@@ -2888,6 +2962,9 @@ module tb_top;
         recovery_checks(k);
       end
     if (short_blanking) blanking_checks();
+`ifndef OFS_NETLIST
+    rows_checks();
+`endif
     for (int k = 0; k < CAMERAS; k++)
       if (camera_enabled[k] && camera_fault_time[k] < 0.0)
         check(camera_resets(k) == reset_releases &&
