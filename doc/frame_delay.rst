@@ -131,3 +131,76 @@ frame from the first affected one. The products unit treats a frame as valid onl
 
 ``act_w``, ``act_h`` and ``cam_local`` are used in the clk_mem domain through a synchronizer and
 must change only while the chain is in reset.
+
+Vertical blanking
+-----------------
+
+Rows 0..7 of the reference must be in the buffer when the next frame's first pixel reaches the
+port. Three steps fill the blanking between the two frames:
+
+- The frame's last burst is queued and written, because the read pass starts only when the
+  controller has taken its last word.
+- The first burst of the pass is read and crosses the read FIFO.
+- Rows 0..7 are copied from the read FIFO into the reference buffer. The copy takes a word in
+  one cycle and writes its four pixels in the next four, so it moves one word every 5 clk_proc
+  cycles and takes 10 × ACT_W cycles in all.
+
+The copy is the long step, 2,560 cycles at 256 pixels and 10,240 at 1,024. The SDRAM keeps
+ahead of it. Three cameras that read rows of one bank in turn each receive a burst every
+3 × 38 clk_mem cycles, about 35 Mword/s against the 20 Mword/s of the copy, and the read FIFO
+holds the difference.
+
+We call D the time from the frame's last pixel at the port to the first word of the copy. The
+top-level testbench measures at most 68 clk_proc cycles with the cameras' phases spread and 204
+with the three cameras of a device in phase. In phase, the last camera's final write burst waits
+for the final bursts of the other two in the same bank (39 clk_mem cycles each), and its first
+read burst waits for their first read bursts (38 each). In the worst case each of the two
+bursts has five others ahead of it: the one under way, the one already granted and one from each
+of three more streams in round-robin order. Only the four streams of the other two cameras can be
+among them, since the port's own other stream is idle in the blanking. One refresh (every 1,850
+clk_mem cycles) can fall in the same time and costs at most 25 clk_mem cycles. The worst case
+therefore adds 10 × 39 + 25 − 154 = 261 clk_mem cycles to the in-phase figure, 209 clk_proc
+cycles. This errs on the safe side, since the in-phase figure may already hold a refresh. We
+allow 8 cycles more for the capture FIFO, as for the filter, which gives D ≤ 421 cycles (4.2 µs).
+
+At the port the last pixel of a frame and the first of the next are
+
+  2 × (FRAME_LINES − ACT_H) × LINE_TOTAL + 6 × LINE_TOTAL − 6 × ACT_W + 3 clk_proc cycles
+
+apart. The filter sends the last two rows of a frame without horizontal blanking and the first
+row of the next only with input row 2, which accounts for the last two terms. The rows are in
+time when this gap is at least 10 × ACT_W + D, so the sensor must keep
+
+  FRAME_LINES − ACT_H ≥ ⌈(8 × ACT_W + 209) / LINE_TOTAL⌉ − 3 lines.
+
+The figures hold for the 100 MHz clk_proc, the 125 MHz clk_mem and a pixel clock of half
+clk_proc.
+
++-------------------------+--------+------------------+------------------+-----------------+
+| geometry                | copy   | need of the port | need of the      | chain minimum   |
+|                         |        |                  | filter (Camera   |                 |
+|                         |        |                  | health notes)    |                 |
++=========================+========+==================+==================+=================+
+| 1024 of 1268 clocks     | 102 µs | 4 lines          | 2 lines          | 4 lines         |
++-------------------------+--------+------------------+------------------+-----------------+
+| 256 of 320 clocks       | 26 µs  | 5 lines          | 2 lines          | 5 lines         |
++-------------------------+--------+------------------+------------------+-----------------+
+
+The port's need is the larger of the two unless LINE_TOTAL exceeds 2.7 × ACT_W, and there the
+filter needs one line and the port none. Only the worst case needs the fifth line at 256 of 320
+clocks. With the cameras in phase 4 lines leave 183 cycles to spare, and 3 lines are late.
+
+A frame whose first pixel arrives before rows 0..7 starts without a reference, as in the table of
+the Validity section. Its flow is 0x80 on every patch, and ``overrun`` pulses, which counts in
+OVERRUNS and raises MEM_ERROR. Nothing stalls and no fault is raised. The rest of the pass is
+drained, and the next pass starts at the end of this frame. A geometry below the need therefore
+gives flow 0x80 on every frame.
+
+The scenario ``tb_delay_blanking`` runs six cameras in phase at 256 active pixels of 323 clocks
+with 4 lines of blanking, where the formula gives exactly 4 lines with 8 cycles to spare, and
+checks that every frame start finds rows 0..7 in the buffer and every set is exact. The
+scenario ``extra_delay_late`` runs the same geometry with 3 lines and checks that every frame
+start after a camera's first is late and every flow is 0x80. CI leaves it out, and
+``python3 tb/top/run.py extra_delay_late`` runs it. The figures
+of both runs and of the full-size run at 4 lines are in the run notes on the frame-delay
+blanking.

@@ -98,8 +98,9 @@ therefore keep
 
 that is FRAME_LINES − ACT_H ≥ ⌈(3 × ACT_W + 6) / LINE_TOTAL⌉ − 1 lines. Both the full-size
 geometry (1024 of 1268 clocks) and the short test geometry (256 of 320) need 2 lines and have
-16. The figure covers the filter only. The frame-delay port reads the first reference rows in
-the same blanking, and its own need is not derived here.
+16. The frame-delay port copies the first reference rows in the same blanking and needs
+FRAME_LINES − ACT_H ≥ ⌈(8 × ACT_W + 209) / LINE_TOTAL⌉ − 3 lines (frame delay notes, Vertical
+blanking), so the whole chain needs 4 lines at full size and 5 at the short geometry.
 
 The chain testbenches in ``tb/unit/chain`` check the limit from both sides:
 
