@@ -148,7 +148,8 @@ port. Three steps fill the blanking between the two frames:
 The copy is the long step, 2,560 cycles at 256 pixels and 10,240 at 1,024. The SDRAM keeps
 ahead of it. Three cameras that read rows of one bank in turn each receive a burst every
 3 × 38 clk_mem cycles, about 35 Mword/s against the 20 Mword/s of the copy, and the read FIFO
-holds the difference.
+holds the difference. Two other cameras in the middle of a frame take 50 Mword/s of the
+device's 100 or more, so the copy keeps its rate then too.
 
 We call D the time from the frame's last pixel at the port to the first word of the copy. The
 top-level testbench measures at most 68 clk_proc cycles with the cameras' phases spread and 204
