@@ -154,7 +154,7 @@ cam_recovering       6     in    level, camera k is being recovered
 cam_nack             6     in    level, the last recovery attempt of camera k ended on a NACK
 cam_frames           96    in    frames captured, 16 bits per camera
 cam_faults           48    in    timing faults, 8 bits per camera
-cam_overruns         48    in    stream FIFO overflows and underruns, 8 bits per camera
+cam_overruns         48    in    overruns as counted in OVERRUNS, 8 bits per camera
 mem_status           4     in    sd0 ready, sd1 ready, sd0 refresh late, sd1 refresh late
 mem_error            1     in    one-cycle pulse, FIFO overflow or underrun or late refresh
 flash_sck            1     out   flash SCK, to ``ofs_usrmclk``, low when idle
@@ -525,7 +525,7 @@ Offset  Name           Access       Reset         Fields and effect
 +0x12   ORIGIN_Y       RW pending   32            2 bytes, as ORIGIN_X
 +0x18   FRAMES         RO           0             2 bytes, frames captured mod 65536
 +0x1A   FAULTS         RO           0             timing faults, saturating
-+0x1B   OVERRUNS       RO           0             stream FIFO overflows and underruns, saturating
++0x1B   OVERRUNS       RO           0             stream FIFO overflows and underruns, patch-sum queue overflows and frames started before their reference rows, saturating
 +0x20   SENSOR_ADDR    RW           0x10          I2C device address of the sensor, 7 bits
 +0x21   SCRIPT_LEN     RW           see below     script writes of a recovery, 6 bits, values above 32 act as 32
 +0x22   RESET_WIDTH    RW           100           2 bytes, RESET_N low time in microseconds

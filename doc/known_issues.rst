@@ -101,8 +101,11 @@ Weaknesses
   read whose first data byte came in that cycle would be served from the set it had latched
   before. The SPI framing puts 32 SCK periods between the two, so this was judged unreachable by
   reading the RTL and was not simulated.
-- The frame-delay port's own vertical-blanking need is not derived. It is well below the 16
-  lines of the full-size frame, and the short-frame scenarios run with 16 lines too.
+- The frame-delay port's vertical-blanking need (4 lines at full size, 5 at 256 of 320 clocks)
+  rests for its worst case on the SDRAM controller's burst and refresh times. The testbench
+  cannot put five bursts ahead of both the last write and the first read of one camera, so the
+  209 cycles added for it were not measured (runs/delay_blanking.md). Line totals between 320
+  and 323 clocks, other line lengths and 3 lines at full size were not run.
 - The read stream FIFOs run at 486 to 508 of 512 words in the full-size in-phase run. They are
   held near full by design, because a read is requested whenever the FIFO has room for it and one
   more burst, and no overrun was counted.

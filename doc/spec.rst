@@ -52,7 +52,7 @@ The unit checks the timing in pixel clocks against the geometry registers:
 - a frame-valid rise every FRAME_LINES × LINE_TOTAL clocks,
 - no line-valid outside frame-valid,
 - a pixel clock that keeps running (a gap of 2 µs is a fault),
-- enough vertical blanking for the filter (below).
+- enough vertical blanking for the filter and the frame-delay port (below).
 
 Any deviation is a fault, seen within one line (25 µs at full size). Pixels cross into clk_proc
 through a dual-clock FIFO with Gray pointers. Capture starts at the first frame-valid rise after
@@ -111,6 +111,13 @@ reached SDRAM. A refused write, a full write FIFO, an empty read FIFO when a tap
 clk_mem or of the chain during the frame makes it invalid. The first frame after a settings commit,
 a chain stop or any reset is marked fresh, and its flow is invalid, because its reference was
 processed with other settings or was not captured at all.
+
+Rows 0..7 of the reference are copied into the 16-line buffer in the vertical blanking, one word
+every 5 cycles. A frame that starts before the copy is done has no reference and its flow is
+invalid, counted as an overrun. The sensor must keep FRAME_LINES − ACT_H ≥
+⌈(8 × ACT_W + 209) / LINE_TOTAL⌉ − 3 lines for the copy, which is 4 lines at full size and more
+than the filter needs at every geometry with LINE_TOTAL up to 2.7 × ACT_W. The derivation is in
+the frame delay notes (Vertical blanking).
 
 Products and patch sums
 ~~~~~~~~~~~~~~~~~~~~~~~

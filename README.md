@@ -51,7 +51,7 @@ make release         # every sign-off stage in a fresh clone of HEAD (about two 
 
 `make check` runs lint, the model tests and the accuracy test, every unit testbench (the flash
 engine with its flash model, the IMU reader with its own IMU model and the solver's derotation
-against the model included), the model self-tests, the pin check, the 34 top-level scenarios on
+against the model included), the model self-tests, the pin check, the 35 top-level scenarios on
 short frames with line coverage, the four-state run, the flow buffer's bank proof in
 SymbiYosys, the planted-bug check and, side by side with them, synthesis, place and route and
 packing of the whole design. CI packs with nextpnr's router2, `--timing-allow-fail` and
@@ -166,7 +166,9 @@ dummy byte before its data. doc/interface.rst has the full register map and timi
 - **Settings.** Per-camera settings (black level, filter taps and shift, grid origin) are
   written to the camera's block at 0x0100 + 0x40 k and take effect together at that camera's
   next frame start after COMMIT is written. The first frame after a commit carries invalid
-  flow. Geometry is written only while RUN is 0. Defect list and gain grid are written only
+  flow. Geometry is written only while RUN is 0, and another sensor's vertical blanking must
+  be at least ⌈(8 ACT_W + 209) / LINE_TOTAL⌉ − 3 lines (4 at full size), or its frames carry
+  invalid flow (doc/frame_delay.rst). Defect list and gain grid are written only
   while the camera's STOP bit is set.
 - **Camera health.** CAM_HEALTH (0x0008) shows which cameras are in the sets, and the CAM_FAULT
   and CAM_BACK interrupts, once enabled in IRQ_MASK, announce a loss and a return. A lost
