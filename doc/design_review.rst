@@ -7,7 +7,8 @@ covers it. Rows A to D were found while reading the plan, and rows E to K while 
 and I/O timing plans were made. Rows M to S were worked through when the flash engine, the
 power-up start and the worst-case scenarios were added. Rows U1 to U5 come from a review of the
 field upgrade against the requirements, in ordinary operation, at limits and mode changes and
-against the budgets, and rows T and V to Y were found while the upgrade was specified.
+against the budgets, and rows T and V to Y were found while the upgrade was specified. Row Z was found after release
+2.0 while the frame-delay port's blanking need was derived.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,8 @@ against the budgets, and rows T and V to Y were found while the upgrade was spec
      - medium
      - Two bits per patch, the number of three thresholds that floor(log2(det)) reaches, in the two spare bits of each flow word. 248 bytes per set, and header, flow and confidence read in 715.5 µs at 25 MHz.
      - runs/unit_size.md (seven DP16KD in the host, as in 1.0); full-size run fullsize_derot, the 2,232-byte read ends before the last camera's final active line
+   * - Z
+     - A sensor with 2 lines of vertical blanking at 1024 of 1268 clocks, which the filter's need allows. The frame-delay port copies rows 0..7 of the reference into its buffer at one word every 5 cycles, 102 µs, and the next frame's first pixel reaches the port 65 µs after the last one, so every frame starts without its reference.
+     - medium
+     - No RTL change, because the shipped geometry has 16 lines. The need, FRAME_LINES − ACT_H ≥ ⌈(8 ACT_W + 209) / LINE_TOTAL⌉ − 3 lines (4 at full size), is in the specification. A late frame gives flow 0x80 and counts in OVERRUNS, and nothing stalls.
+     - top-level tb_delay_blanking at the derived limit and extra_delay_late one line below it, fullsize_delay_blanking at 4 lines (runs/delay_blanking.md), and a testbench check at every frame start of every scenario
