@@ -84,7 +84,8 @@ Release 2.0 is commit 4b0dbda. Its sign-off run is runs/release_2.0.md, made by 
 in a fresh clone of that commit, and the figures below come from that run unless another run is
 named. The run on 4b0dbda gave the same reports, bitstream and factory image byte for byte as
 the earlier run on 659ca5e, which has the same RTL, constraints and release flow. The commits
-after 4b0dbda change documents, run records and testbenches only. Release 1.0 is commit 202200a
+after 4b0dbda change documents, run records, testbenches, test cases and the CI check list,
+and no RTL, constraint or flow file. Release 1.0 is commit 202200a
 (runs/release_1.0.md), and the 1.0 image in the field installs 2.0 through its own flash engine.
 
 Met in release 2.0:
