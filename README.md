@@ -132,8 +132,8 @@ Met in release 2.0:
 - Netlist smoke test with the IMU model, four-state run and bitstream packing pass. CI on a
   clean checkout of 4b0dbda passed all 26 checks in 17 min 2 s, within twenty minutes, and its
   33 short-frame scenarios cover 95.1% of the RTL lines (runs/ci_clean_checkout.md). CI on
-  c922c82, with the blanking scenario and the flow buffer proof added after the release, passed
-  28 of 28 in 17 min 38 s with 95.3% line coverage.
+  cd74674, with the two blanking scenarios and the flow buffer proof added after the release,
+  passed 28 of 28 in 16 min 37 s with 95.3% line coverage.
 
 Open, none of it a missed target (details and reasons in doc/known_issues.rst):
 

@@ -3,6 +3,26 @@
 Each run below cloned the commit into an empty folder and ran `.ci/run` with HOME set to an
 empty folder and no other environment but PATH.
 
+## Commit cd74674, frame-delay blanking scenario after release 2.0
+
+cd74674 adds tb_delay_blanking to the coverage check and a timing check of rows 0..7 at the
+frame-delay port to every scenario. The machine was idle apart from this run, and every check
+passed in 16 min 37 s (997 s):
+
+```
+PASS top-coverage (997 s)
+PASS implementation (966 s)
+PASS planted (513 s)
+PASS unit-imu (475 s)
+PASS unit-chain (462 s)
+28 passed, 0 failed
+planted bugs: 5 caught, 0 missed, 1 equivalent
+```
+
+The 35 scenarios covered 95.3% of the RTL lines (3,178 of 3,334), tb_delay_blanking took 312 s
+and tb_recovery_persist 749 s after a 116 s build. The run was 61 s shorter than that of
+c922c82 with one scenario more, so the spread between runs on this machine is at least a minute.
+
 ## Commit c922c82, blanking scenario and flow buffer proof after release 2.0
 
 Two testbench additions after the release commit lengthen CI. The top-level scenario
