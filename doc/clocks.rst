@@ -176,7 +176,7 @@ release-checks`` shows it passing on ``tests/cases/crossings_good`` and failing 
 ``tests/cases/crossings_sof_pclk``, in which the frame start of camera 3 was given cam_pclk[3]
 as its launching edge. Both are excerpts of seed 2 of synthesis key c9cbfaed4d70 (RTL of
 3ad0040), written by ``scripts/crossings.py --excerpt``, the failing one with ``--relaunch``.
-``make release`` runs it on its own seed 2 and fails on any FAIL.
+``make release`` runs it on the committed seed and fails on any FAIL.
 
 Release 2.1 adds no clock and no new crossing between clocks. The CS_N capture of the time base
 reuses the CS_N synchronizer of release 1.0, and the frame records, the time base and the
@@ -247,8 +247,8 @@ is given).
      - data delay minus toggle delay below 10 ns
      - 4.64 ns (spi_sck to clk_proc)
    * - SPI read byte, clk_proc to spi_sck
-     - one-byte prefetch register and toggle, two flip-flops on SCK, loaded into the shift register on a falling edge
-     - data delay minus toggle delay below one SCK period (40 ns)
+     - one-byte read register in clk_proc, fetched one byte ahead and sampled directly by the SCK edge that loads the shift register, with no synchronizer on SCK
+     - byte ready within 90 ns of the SCK edge that starts its fetch, against the eight SCK periods (320 ns at 25 MHz) before the loading edge (interface notes, SPI timing)
      - 2.81 ns (clk_proc to spi_sck rising), 2.77 ns (falling)
    * - CS_N to SPI logic
      - asynchronous clear of the bit counter and shift register, asserted and released by the pin

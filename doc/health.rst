@@ -61,7 +61,9 @@ failed                   Chain held. The next attempt starts 5 ms after the star
   wait, these were 5 ms apart with the default script and 7.07 ms with a 32-entry script.
 - CAM_RESTART starts a new attempt at once in every state. In the reset pulse it restarts the
   pulse, which then ends RESET_WIDTH after the request. In the wait and during the writes RESET_N
-  falls on the next clock, and the attempt starts again from the pulse. Only the first
+  falls on the next clock, and the attempt starts again from the pulse. The request reaches the
+  unit a few clk_proc cycles after the last SCK edge of its byte, so a request whose byte ends
+  just before the pulse would end may let RESET_N rise for a few clocks before the new pulse. Only the first
   request after a healthy or released state pulses ``cam_leave``.
 - The chains sit across the die, so the unit registers their fault, frame start, frame good and
   pixel-clock status before its sequencers. ``cam_leave``, and with it CAM_FAULT, follows a
@@ -186,8 +188,8 @@ The chain testbenches in ``tb/unit/chain`` check the limit from both sides:
   387 clocks leave 8 cycles to spare and pass (1,037 cycles measured against 1,029), and 383
   clocks are 7 cycles short and give fault 8 once.
 
-Capture checks the frame-valid period and the offset of the first line against the geometry
-registers, so a single camera cannot shorten its own blanking without fault 4 or fault 1
+Capture checks the frame-valid period against the geometry registers and the offset of the
+first line against that of the first frame after a start, so a single camera cannot shorten its own blanking without fault 4 or fault 1
 coming first. At the top level the need is missed through the geometry itself. The scenario
 ``tb_fault_blanking`` programs 161 frame lines at 160 active lines of 256 pixels and 320 clocks,
 one line below the need, so a frame starts 385 clocks after the last pixel of the one before

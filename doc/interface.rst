@@ -154,7 +154,7 @@ script_data          32    out   script entry one clock after ``script_addr``, v
 cam_lost             6     in    level, camera k is lost
 cam_recovering       6     in    level, camera k is being recovered
 cam_nack             6     in    level, the last recovery attempt of camera k ended on a NACK
-cam_frames           96    in    frames captured, 16 bits per camera
+cam_frames           96    in    frames ended without a fault, 16 bits per camera
 cam_faults           48    in    timing faults, 8 bits per camera
 cam_overruns         48    in    overruns as counted in OVERRUNS, 8 bits per camera
 mem_status           4     in    sd0 ready, sd1 ready, sd0 refresh late, sd1 refresh late
@@ -235,8 +235,8 @@ see that frame start at least one cycle after ``cam_sof``. The geometry outputs 
 while ``run`` is low.
 
 The table port carries single bytes in the order the host writes them. A defect entry is 4
-bytes at offset 4n (20-bit raster address, little-endian, upper bits ignored) and a gain entry
-is 2 bytes at offset 2n with n = j*33 + i.
+bytes at offset 4n, little-endian, holding the pixel's column x in bits 9..0 and its line y in
+bits 19..10 (upper bits ignored). A gain entry is 2 bytes at offset 2n with n = j*33 + i.
 
 The upgrade outputs ``upg_*`` take new values only at the end of a cycle with the
 ``upg_commit`` pulse. That cycle is the first after an UPGRADE_COMMIT write in which no bit of
@@ -444,7 +444,10 @@ host write. The registers marked RW* are writable only while RUN is 0. A write w
 the register keeps its value and REFUSED is set. Within one transfer the bytes are written in
 address order, so a transfer that sets RUN at 0x0002 and continues into the geometry has its
 geometry bytes refused. The unit does not check the geometry itself. The host keeps ACT_W a
-multiple of 128 in 128..1024 and ACT_H in 64..768.
+multiple of 128 in 128..1024, ACT_H in 64..768, and LINE_TOTAL at least ACT_W + 40. Forty
+clocks are the least horizontal blanking that the top-level testbench runs (128 active pixels of
+168 clocks). The chain's own need for horizontal blanking has not been derived, and shorter
+lines are outside this specification.
 
 Every other global register takes effect when its byte is written.
 
@@ -570,7 +573,7 @@ Offset  Name           Access       Reset         Fields and effect
                                                   accepted value, 0 if none was accepted since the clk_proc reset
 +0x16   GAIN           RW request   0             2 bytes, gain code (16 is unity, assumed). Writing requests a write of
                                                   the value to GAIN_REG. Reads the last accepted value
-+0x18   FRAMES         RO           0             2 bytes, frames captured mod 65536
++0x18   FRAMES         RO           0             2 bytes, frames that ended without a fault, mod 65536
 +0x1A   FAULTS         RO           0             timing faults, saturating
 +0x1B   OVERRUNS       RO           0             stream FIFO overflows and underruns, patch-sum queue overflows and frames started before their reference rows, saturating
 +0x1C   CLIP           RW           1023          2 bytes, 10 bits, clip level of CLIPPED, taken at the camera's next frame
@@ -630,12 +633,14 @@ They keep their values through a recovery and are reset only with clk_proc. The 
 is described in the health unit notes. RESET_WIDTH, RESET_WAIT and SOFT_WAIT are taken when an
 attempt starts.
 
-The registers of release 2.1 from +0x14 to +0x3C are not double-buffered. A 2-byte register is
-written when its high byte arrives. Its low byte is taken from one holding register for all
-camera blocks, loaded by every write of an even offset from +0x14 up in any camera block, and is
-not visible to a read until then. A burst that covers both bytes in ascending order therefore
-writes the register in one piece, and a register whose high byte is not written keeps its
-value. CLIP, SOFT_WAIT and EXP_FRAMES drive their ports from flops. Every other setting of
+EXPOSURE, GAIN, CLIP, SOFT_WAIT, EXPOSURE_REG, GAIN_REG, EXPOSURE_MAX, ACCESS_REG and
+ACCESS_VALUE are not double-buffered and are written when their high byte arrives. The low byte
+is taken from one holding register for all camera blocks, loaded by every write of an even
+offset from +0x14 up in any camera block, and is not visible to a read until then. A burst that
+covers both bytes in ascending order therefore writes such a register in one piece, and one whose
+high byte is not written keeps its value. RESET_WIDTH, SOFT_REG, SOFT_VALUE, RESTART_REG,
+RESTART_VALUE and RESET_WAIT take each byte as it arrives, and a write of their low byte still
+loads the holding register. CLIP, SOFT_WAIT and EXP_FRAMES drive their ports from flops. Every other setting of
 release 2.1 is held only in the records RAM, which is also the read-back of all of them.
 +0x3B, +0x3E and +0x3F read 0, and writes to the read-only registers are ignored.
 
@@ -740,8 +745,9 @@ RETRY brings about at once.
 
 The lower bytes of an entry are held, and the entry is written when its top byte arrives (byte
 3 of a defect or script entry, byte 1 of a gain entry), so an entry is written in one piece by a burst that
-covers it in ascending order. The defect list must be sorted in ascending raster order and ends at
-the first entry 0xFFFFF or after 128 entries. An entry outside the active area replaces no pixel.
+covers it in ascending order. A defect entry holds column x in bits 9..0 and line y in bits
+19..10, and the chain compares {line, column}. The list must be sorted in ascending order of that
+20-bit value and ends at the first entry 0xFFFFF or after 128 entries. An entry outside the active area replaces no pixel.
 Tables keep their contents through every reset, so a recovery or a PROC_RESET does not lose them.
 
 Flow window
@@ -874,9 +880,10 @@ Code   Name         Flash transfers after the first status polls
 ====== ============ =========================================================================
 
 Every command first polls the flash status register until WIP is 0, so a program or erase cut
-by a clk_proc reset is waited for. A poll is one 0x05 transfer of two bytes, and CS_N then stays
-high for 1.29 us (128 clocks) before the next. Between other transfers CS_N stays high for
-170 ns (17 clocks). The CRC is the one of Python's ``zlib.crc32``, and a FL_COUNT of 0 gives
+by a clk_proc reset is waited for. A poll is one 0x05 transfer of two bytes. A poll that finds
+WIP set is followed by CS_N high for 1.29 us (128 clocks) before the next poll. Between other
+transfers, including the one after the poll that finds WIP clear, CS_N stays high for 170 ns
+(17 clocks). The CRC is the one of Python's ``zlib.crc32``, and a FL_COUNT of 0 gives
 0x00000000 without a read transfer. READ and CRC wrap at the end of the flash as the flash does.
 
 A command is refused, and nothing reaches the flash, in these cases:

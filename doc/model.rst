@@ -44,11 +44,11 @@ arrays. The solver works on Python integers, because ``256*|N| + det`` can reach
      - ``d*g`` < 2^26
      - 10 unsigned
    * - Vertical filter
-     - ``v = sum CV[i] * e``
+     - ``v(x, y) = Σ CV[i] e(x, y − 2 + i)``, so CV0 weighs the top row
      - \|v\| <= 5*128*1023 = 654,720
      - 21 signed
    * - Horizontal filter
-     - ``h = sum CH[j] * v``
+     - ``h(x, y) = Σ CH[j] v(x − 2 + j, y)``, so CH0 weighs the left column
      - \|h\| <= 5*128*654,720 = 419,020,800
      - 30 signed
    * - Round and shift

@@ -47,6 +47,8 @@ Capture
 D[9:0], LV and FV are registered in the I/O cells on the rising edge of the camera's pixel clock.
 The unit checks the timing in pixel clocks against the geometry registers:
 
+- the first line-valid rise of every frame at the same offset from the frame-valid rise as in the
+  first frame after a start (fault 1 otherwise),
 - a line-valid rise every LINE_TOTAL clocks within a frame,
 - exactly ACT_W valid pixels per line and ACT_H lines per frame,
 - a frame-valid rise every FRAME_LINES × LINE_TOTAL clocks,
@@ -54,6 +56,9 @@ The unit checks the timing in pixel clocks against the geometry registers:
 - a pixel clock that keeps running (a gap of 2 µs is a fault),
 - enough vertical blanking for the filter and the frame-delay port (below).
 
+No register holds the offset of the first line. Capture takes it from the first frame after a
+start, which may begin its first line at any pixel clock from the frame-valid rise on, provided
+that its ACT_H lines end while frame-valid is high and frame-valid falls before the next rise.
 Any deviation is a fault, seen within one line (25 µs at full size). Pixels cross into clk_proc
 through a dual-clock FIFO with Gray pointers. Capture starts at the first frame-valid rise after
 reset. A faulty frame is never delivered short, because the fault resets the chain before the
