@@ -49,8 +49,10 @@ echo "release $commit in $work/src"
 SCRIPTS=$work/src/scripts
 
 # DIFFERENCES FROM RELEASE 1.0
-# Pins, PLL parameters, floorplan rectangles and the flash engine must be those of 1.0.
-python3 scripts/release_diff.py --expect-unchanged "$GOLDEN_COMMIT" HEAD > "$log/release_diff.log" 2>&1
+# Pins, PLL parameters and floorplan rectangles must be those of 1.0. The flash engine differs
+# from 1.0 since release 2.2, which sets DONE in the clock in which the engine leaves BUSY; the
+# diff is still listed in the log.
+python3 scripts/release_diff.py --expect-unchanged --changed-ok flash "$GOLDEN_COMMIT" HEAD > "$log/release_diff.log" 2>&1
 echo $? > "$log/release_diff.rc"
 cat "$log/release_diff.log"
 

@@ -211,6 +211,8 @@ def main():
                         help="read PATH of the new commit from FILE instead")
     parser.add_argument("--expect-unchanged", action="store_true",
                         help="exit 1 when the pins, PLL parameters, rectangles or flash engine differ")
+    parser.add_argument("--changed-ok", action="append", default=[], choices=("pins", "pll", "rectangles", "flash"),
+                        help="a part that may differ under --expect-unchanged; it is still shown")
     args = parser.parse_args()
     replace = dict(item.split("=", 1) for item in args.replace)
 
@@ -235,7 +237,10 @@ def main():
     print(f"release_diff {args.old} {args.new}: {len(old['pins'])} pin lines, {len(old['pll'])} PLL "
           f"parameters, {len(old['rectangles'])} rectangles, {len(old['flash'])} flash engine lines; "
           + ("changed: " + ", ".join(changed) if changed else "pins, PLL, rectangles and flash engine unchanged"))
-    return 1 if args.expect_unchanged and changed else 0
+    unexpected = [key for key in changed if key not in args.changed_ok]
+    if args.changed_ok:
+        print("allowed to change: " + ", ".join(args.changed_ok))
+    return 1 if args.expect_unchanged and unexpected else 0
 
 
 if __name__ == "__main__":
