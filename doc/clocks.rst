@@ -254,6 +254,10 @@ is given).
      - asynchronous clear of the bit counter and shift register, asserted and released by the pin
      - CS_N ball to clear input, less the minimum SCK insertion delay, below 15 ns (I/O timing notes)
      - 3.92 ns (ball to SPI flops)
+   * - clk_proc reset to SPI logic
+     - the reset asynchronously sets a drop flag on spi_sck and clears the byte hand-over, and the flag holds the hand-over until the first SCK edge after CS_N has been high. The release meets an SCK edge only while the hand-over holds, so it cannot upset it
+     - none, assertion is asynchronous and the release has no timing requirement against SCK, given t_RST (Host interface, SPI protocol)
+     - not yet measured on a routed design
    * - CS_N to clk_proc (transfer end, bank release)
      - two flip-flops in clk_proc
      - single bit below 10 ns
@@ -331,9 +335,9 @@ synchronous paths and are timed by nextpnr.
      - reset synchronizer on clk_cam
      - the six XCLK outputs held low, so the sensors stop until lock returns
    * - spi_sck
-     - CS_N high
-     - none, direct asynchronous clear
-     - bit counter and shift register only, so a cut byte is never written
+     - CS_N high, and the clk_proc reset for the drop flag
+     - none, direct asynchronous clear or set
+     - bit counter and shift register on CS_N high, so a cut byte is never written. The clk_proc reset sets the drop flag, so no further byte of the transfer under way reaches clk_proc
 
 The IMU reader is reset with clk_proc:
 
@@ -365,9 +369,9 @@ Rules that verification checks:
   rs_valid, and an asynchronous FIFO side in reset reports full or empty and drops its inputs.
 - Any reset of either side of an asynchronous FIFO empties both sides through the handshake, and
   neither side accepts data until both have left reset.
-- While clk_proc is in reset, SPI bytes that arrive are dropped and MISO drives 0 until CS_N
-  rises. After the release, the clk_proc side takes the present value of the SPI toggle as its
-  reference, so no byte is seen for the release itself, and it ignores bytes until the first
-  byte of a new transfer.
+- A clk_proc reset drops every SPI byte from its start to the end of the transfer under way,
+  at any SCK rate and wherever the release falls, and MISO drives 0 until CS_N rises. After
+  the release, the clk_proc side takes the present value of the SPI toggle as its reference, so
+  no byte is seen for the release itself. The next transfer is decoded from its first byte.
 - Each reset is tested alone, in mid-traffic, and with an access in the first cycle after it
   ends.

@@ -388,6 +388,8 @@ t_RST        CS_N rising after a PROC_RESET write to next CS_N  1 us
   15 ns at 33 MHz and 20 ns at 25 MHz.
 - t_CSH lets clk_proc see CS_N high through its two-flop synchronizer (three clocks at most).
   That releases the flow bank latch and drops any read still in flight.
+- t_RST covers the clk_proc reset, which ends within 0.5 us of the eighth SCK edge of the
+  PROC_RESET byte. A transfer that begins while the reset is asserted is ignored whole.
 - Data byte n is loaded into the shift register by the SCK edge that ends byte n + 3, eight
   SCK periods (320 ns at 25 MHz, 240 ns at 33 MHz) after the edge that starts its fetch. The
   fetch crosses to clk_proc in at most 30 ns. The read itself takes four clk_proc cycles, three
@@ -1045,8 +1047,10 @@ Domain         Source                     Effect at the host port
 ============== ========================== ========================================================================
 clk_proc       PROC_RESET, or the device  All registers return to their reset values and all pulses stay low.
                reset                      Every camera leaves, the banks read as absent and SET_SEQ is 0.
-                                          Bytes arriving during the reset are ignored. The SPI byte hand-over is
-                                          cleared, so the transfer that wrote PROC_RESET ends with that byte.
+                                          The SPI slave ignores every byte from the start of the reset to the
+                                          end of the transfer under way, so the transfer that wrote PROC_RESET
+                                          ends with that byte at any SCK rate. The next transfer is decoded
+                                          from its first byte.
                                           A flash command ends at once with CS_N high, the flash registers
                                           clear and FL_BUF is undefined. The IMU reader cuts a transfer
                                           with CS_N high, then starts at ID with angles, tick count and held

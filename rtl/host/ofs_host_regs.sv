@@ -1037,8 +1037,9 @@ module ofs_host_regs (
   // The IMU and upgrade registers are read from a copy of every byte written, held in LUT
   // memory, instead of a multiplexer over their flops. Bytes are masked to their fields on the
   // way in and written a cycle after the flops. After a reset the copy is filled with the reset
-  // values, one entry a cycle. No host write can come in those 64 cycles, because the SPI slave
-  // restarts its framing at the reset.
+  // values, one entry a cycle. No host write can come in those 64 cycles. The SPI slave drops the
+  // rest of the transfer under way at the reset, and a transfer that begins after the release
+  // needs 32 SCK periods (1.28 us at 25 MHz) to its first data byte.
   function automatic logic [7:0] field_mask(input logic [5:0] entry);
     case (entry)
       6'h00, 6'h10, 6'h18, 6'h31, 6'h33, 6'h35, 6'h37, 6'h39, 6'h3B: return 8'h01;

@@ -27,7 +27,9 @@ module ofs_spi_slave (
   // SCK DOMAIN
 
   // CS_N high clears the bit counter and shift registers directly. SCK idles
-  // low in mode 0, so the asynchronous release never meets a clock edge.
+  // low in mode 0, so the asynchronous release never meets a clock edge. The
+  // power-up values are those that configuration loads, so a simulation
+  // starts where the device does.
   logic [2:0] bit_count;
   logic [6:0] rx_shift;
   logic       first_byte;
@@ -38,13 +40,6 @@ module ofs_spi_slave (
   logic       rx_toggle;
   logic [7:0] tx_next;
 
-  // The clk_proc reset clears them as well, because CS_N may sit high from power-up and never
-  // give the rising edge that would. SCK is idle while that reset is asserted. The power-up
-  // values are those that configuration loads, so a simulation starts where the device does.
-  logic shift_clear;
-
-  assign shift_clear = spi_cs_n | rst;
-
   initial begin
     bit_count  = '0;
     rx_shift   = '0;
@@ -53,8 +48,8 @@ module ofs_spi_slave (
     spi_miso   = 1'b0;
   end
 
-  always_ff @(posedge spi_sck or posedge shift_clear) begin
-    if (shift_clear) begin
+  always_ff @(posedge spi_sck or posedge spi_cs_n) begin
+    if (spi_cs_n) begin
       bit_count  <= '0;
       rx_shift   <= '0;
       first_byte <= 1'b1;
@@ -69,6 +64,22 @@ module ofs_spi_slave (
     end
   end
 
+  // Transfer drop after a clk_proc reset
+  // The reset sets drop at once, and it clears only on the first SCK edge after CS_N has been
+  // high, so no byte of the transfer under way is handed over after the reset, at any SCK rate.
+  // While drop is set the hand-over flops hold their value, so a reset released next to an SCK
+  // edge cannot upset them.
+  logic drop;
+
+  initial drop = 1'b1;
+
+  always_ff @(posedge spi_sck or posedge rst) begin
+    if (rst)
+      drop <= 1'b1;
+    else if (first_byte && bit_count == 3'd0)
+      drop <= 1'b0;
+  end
+
   // Byte hand-over. These flops keep their value across CS_N so that the
   // clk side never sees a false toggle.
   always_ff @(posedge spi_sck or posedge rst) begin
@@ -76,7 +87,7 @@ module ofs_spi_slave (
       rx_byte   <= '0;
       rx_first  <= 1'b0;
       rx_toggle <= 1'b0;
-    end else if (!spi_cs_n && bit_count == 3'd7) begin
+    end else if (!spi_cs_n && !drop && bit_count == 3'd7) begin
       rx_byte   <= {rx_shift, spi_mosi};
       rx_first  <= first_byte;
       rx_toggle <= ~rx_toggle;
@@ -84,8 +95,8 @@ module ofs_spi_slave (
   end
 
   // MISO launch on the falling edge
-  always_ff @(negedge spi_sck or posedge shift_clear) begin
-    if (shift_clear) spi_miso <= 1'b0;
+  always_ff @(negedge spi_sck or posedge spi_cs_n) begin
+    if (spi_cs_n) spi_miso <= 1'b0;
     else          spi_miso <= tx_shift[3'd7 - bit_count];
   end
 
