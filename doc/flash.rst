@@ -196,10 +196,11 @@ The sequence is:
 8. ``M done``: clear FLASH_DONE in IRQ_STATUS.
 
 Every command is four lines: the command write, ``P 7101 03 02`` (BUSY low and DONE high),
-``R 7101 1 02`` (no error bit) and ``W 7101 3E`` (clear). A page is its FL_BUF write, an FL_ADDR
-and FL_LEN write, and the command. The host must stop at the first mismatch, because a failed
-CRC means the update has to start again from ``erase0``. A host that never reaches
-``program0`` leaves an erased sector 0, and the device boots the golden image.
+``R 7101 1 02`` (no error bit) and ``W 7101 3E`` (clear). A host may as well poll until BUSY
+clears and then check DONE, because DONE is set in the clock in which BUSY clears. A page is
+its FL_BUF write, an FL_ADDR and FL_LEN write, and the command. The host must stop at the first
+mismatch, because a failed CRC means the update has to start again from ``erase0``. A host that
+never reaches ``program0`` leaves an erased sector 0, and the device boots the golden image.
 
 Options: ``--flash-base`` moves the image (sector aligned), ``--reg-base`` moves the register
 window, ``--pages N --sectors M`` cut the image to the first N pages of the first M sectors for

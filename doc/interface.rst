@@ -672,11 +672,12 @@ so the sequencer is idle whenever a request byte arrives.
   pending or under way replaces it, and the sensor ends with the last accepted value (health
   unit notes, Run-time transfers).
 - An accepted access clears DONE, NACK, REFUSED and ABORTED in the cycle after the acceptance,
-  which also wins over an end of the access before. BUSY is the health unit's ``acc_busy``. It
-  is high from the cycle after the request pulse, so it reads 0 for those 24 cycles, which no
-  read transfer can reach. When the access ends, BUSY clears and DONE is set, whether it
-  completed, ended on a NACK or was aborted, and NACK and ABORTED say which. A refused request
-  sets REFUSED and leaves the other bits as they were.
+  which also wins over an end of the access before. BUSY is the health unit's ``acc_busy``
+  registered once, so it reads 1 from the second cycle after the request pulse and 0 before
+  then, in cycles that no read transfer can reach. When the access ends, BUSY clears in the
+  cycle in which DONE is set, whether the access completed, ended on a NACK or was aborted, and
+  NACK and ABORTED say which. A refused request sets REFUSED and leaves the other bits as they
+  were.
 - ACCESS_RESULT is read from the health unit, which keeps the value of the last read that ended
   without NACK or abort. Its two bytes change together when such a read ends, so the host reads
   it after DONE.
@@ -859,7 +860,10 @@ Address       Name       Access       Reset   Fields and effect
 ============= ========== ============ ======= ============================================================
 
 Addresses 0x7109-0x710B and 0x7115-0x71FF read 0. The FL_STATUS bits other than BUSY stay set
-until the host writes 1 to them. A new event wins over a clear in the same clock.
+until the host writes 1 to them. A new event wins over a clear in the same clock. When a command
+ends, BUSY clears, DONE is set, FL_CMD returns to 0 and FL_CRC takes its result in the same
+clock, so no read shows an ended command with BUSY and DONE both clear. FLASH_DONE in
+IRQ_STATUS follows one clock later.
 
 ====== ============ =========================================================================
 Code   Name         Flash transfers after the first status polls

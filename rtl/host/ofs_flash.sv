@@ -235,10 +235,11 @@ module ofs_flash #(
     endcase
   end
 
-  logic writes_flash;
+  logic writes_flash, ending;
 
   assign busy         = state != S_IDLE;
   assign writes_flash = fl_cmd == CMD_ERASE || fl_cmd == CMD_PROGRAM;
+  assign ending       = state == S_GAP && gap_count == 8'd1 && finish;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,14 +366,12 @@ module ofs_flash #(
 
         default: begin                      // S_GAP
           gap_count <= gap_count - 8'd1;
-          if (gap_count == 8'd1) begin
-            if (finish) begin
-              state   <= S_IDLE;
-              fl_cmd  <= '0;
-              ev_done <= 1'b1;
-            end else begin
-              state <= S_LOAD;
-            end
+          if (ending) begin
+            state   <= S_IDLE;
+            fl_cmd  <= '0;
+            ev_done <= 1'b1;
+          end else if (gap_count == 8'd1) begin
+            state <= S_LOAD;
           end
         end
       endcase
@@ -421,13 +420,15 @@ module ofs_flash #(
         crc_bits <= crc_bits - 4'd1;
       end
 
-      if (ev_done && crc_result) fl_crc <= ~crc;
+      if (ending && crc_result) fl_crc <= ~crc;
       if (rx_valid && dest == D_ID) fl_id <= {rx_byte, fl_id[23:8]};
       if (rx_valid && dest == D_SR) fl_sr <= rx_byte;
     end
   end
 
   // STATUS AND EVENTS
+  // DONE and FL_CRC are set in the clock in which BUSY clears, so no read sees an ended command
+  // with both BUSY and DONE clear. FLASH_DONE follows a clock later.
 
   logic [5:1] clear;
   logic       timeout_now;
@@ -445,7 +446,7 @@ module ofs_flash #(
       st_bad_arg      <= 1'b0;
       ev_refused      <= 1'b0;
     end else begin
-      st_done         <= (st_done & ~clear[1]) | ev_done;
+      st_done         <= (st_done & ~clear[1]) | ending;
       st_golden       <= (st_golden & ~clear[2]) | (wr_cmd && golden_hit);
       st_refused_busy <= (st_refused_busy & ~clear[3]) | refuse_busy;
       st_timeout      <= (st_timeout & ~clear[4]) | timeout_now;

@@ -1247,6 +1247,8 @@ module ofs_host_regs (
 
   assign result_high = read_offset[0];
 
+  // ACCESS_CTRL BUSY is taken from the registered acc_busy. DONE is set a cycle after acc_busy
+  // falls, so BUSY clears in the same cycle and no read shows both clear for an ended access.
   for (genvar k = 0; k < 6; k++) begin : g_status
     always_ff @(posedge clk) begin
       if (read_status_n[k]) begin
@@ -1269,7 +1271,7 @@ module ofs_host_regs (
         acc_refused_q2[k] <= 1'b0;
         acc_aborted_q2[k] <= 1'b0;
       end else begin
-        acc_busy_q[k]     <= acc_busy[k];
+        acc_busy_q[k]     <= acc_busy_w[k];
         acc_done_q2[k]    <= acc_done[k];
         acc_nack_q2[k]    <= acc_nack_q[k];
         acc_refused_q2[k] <= acc_refused[k];
