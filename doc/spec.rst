@@ -782,9 +782,10 @@ spi_sck (CS_N high)  shift logic only, as 2.0. A cut byte writes nothing, so a 2
                      whose high byte is cut keeps its value
 ==================== ===========================================================================
 
-No port accepts an access while the logic behind it is in reset. SPI bytes that arrive during a
-clk_proc reset are ignored, as in 2.0. A request for a camera that is lost, recovering or not
-joined is refused, and after any clk_proc reset no camera is joined until its first post.
+No port accepts an access while the logic behind it is in reset. A clk_proc reset makes the SPI
+slave ignore every byte up to the end of the transfer under way, and the next transfer is
+decoded from its first byte. A request for a camera that is lost, recovering or not joined is
+refused, and after any clk_proc reset no camera is joined until its first post.
 
 Compatibility with 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
