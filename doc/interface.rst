@@ -388,6 +388,8 @@ t_RST        CS_N rising after a PROC_RESET write to next CS_N  1 us
   15 ns at 33 MHz and 20 ns at 25 MHz.
 - t_CSH lets clk_proc see CS_N high through its two-flop synchronizer (three clocks at most).
   That releases the flow bank latch and drops any read still in flight.
+- t_RST covers the clk_proc reset, which ends within 0.5 us of the eighth SCK edge of the
+  PROC_RESET byte. A transfer that begins while the reset is asserted is ignored whole.
 - Data byte n is loaded into the shift register by the SCK edge that ends byte n + 3, eight
   SCK periods (320 ns at 25 MHz, 240 ns at 33 MHz) after the edge that starts its fetch. The
   fetch crosses to clk_proc in at most 30 ns. The read itself takes four clk_proc cycles, three
@@ -675,11 +677,12 @@ so the sequencer is idle whenever a request byte arrives.
   pending or under way replaces it, and the sensor ends with the last accepted value (health
   unit notes, Run-time transfers).
 - An accepted access clears DONE, NACK, REFUSED and ABORTED in the cycle after the acceptance,
-  which also wins over an end of the access before. BUSY is the health unit's ``acc_busy``. It
-  is high from the cycle after the request pulse, so it reads 0 for those 24 cycles, which no
-  read transfer can reach. When the access ends, BUSY clears and DONE is set, whether it
-  completed, ended on a NACK or was aborted, and NACK and ABORTED say which. A refused request
-  sets REFUSED and leaves the other bits as they were.
+  which also wins over an end of the access before. BUSY is the health unit's ``acc_busy``
+  registered once, so it reads 1 from the second cycle after the request pulse and 0 before
+  then, in cycles that no read transfer can reach. When the access ends, BUSY clears in the
+  cycle in which DONE is set, whether the access completed, ended on a NACK or was aborted, and
+  NACK and ABORTED say which. A refused request sets REFUSED and leaves the other bits as they
+  were.
 - ACCESS_RESULT is read from the health unit, which keeps the value of the last read that ended
   without NACK or abort. Its two bytes change together when such a read ends, so the host reads
   it after DONE.
@@ -863,7 +866,10 @@ Address       Name       Access       Reset   Fields and effect
 ============= ========== ============ ======= ============================================================
 
 Addresses 0x7109-0x710B and 0x7115-0x71FF read 0. The FL_STATUS bits other than BUSY stay set
-until the host writes 1 to them. A new event wins over a clear in the same clock.
+until the host writes 1 to them. A new event wins over a clear in the same clock. When a command
+ends, BUSY clears, DONE is set, FL_CMD returns to 0 and FL_CRC takes its result in the same
+clock, so no read shows an ended command with BUSY and DONE both clear. FLASH_DONE in
+IRQ_STATUS follows one clock later.
 
 ====== ============ =========================================================================
 Code   Name         Flash transfers after the first status polls
@@ -1052,8 +1058,10 @@ Domain         Source                     Effect at the host port
 ============== ========================== ========================================================================
 clk_proc       PROC_RESET, or the device  All registers return to their reset values and all pulses stay low.
                reset                      Every camera leaves, the banks read as absent and SET_SEQ is 0.
-                                          Bytes arriving during the reset are ignored. The SPI byte hand-over is
-                                          cleared, so the transfer that wrote PROC_RESET ends with that byte.
+                                          The SPI slave ignores every byte from the start of the reset to the
+                                          end of the transfer under way, so the transfer that wrote PROC_RESET
+                                          ends with that byte at any SCK rate. The next transfer is decoded
+                                          from its first byte.
                                           A flash command ends at once with CS_N high, the flash registers
                                           clear and FL_BUF is undefined. The IMU reader cuts a transfer
                                           with CS_N high, then starts at ID with angles, tick count and held

@@ -1037,8 +1037,9 @@ module ofs_host_regs (
   // The IMU and upgrade registers are read from a copy of every byte written, held in LUT
   // memory, instead of a multiplexer over their flops. Bytes are masked to their fields on the
   // way in and written a cycle after the flops. After a reset the copy is filled with the reset
-  // values, one entry a cycle. No host write can come in those 64 cycles, because the SPI slave
-  // restarts its framing at the reset.
+  // values, one entry a cycle. No host write can come in those 64 cycles. The SPI slave drops the
+  // rest of the transfer under way at the reset, and a transfer that begins after the release
+  // needs 32 SCK periods (1.28 us at 25 MHz) to its first data byte.
   function automatic logic [7:0] field_mask(input logic [5:0] entry);
     case (entry)
       6'h00, 6'h10, 6'h18, 6'h31, 6'h33, 6'h35, 6'h37, 6'h39, 6'h3B: return 8'h01;
@@ -1246,6 +1247,8 @@ module ofs_host_regs (
 
   assign result_high = read_offset[0];
 
+  // ACCESS_CTRL BUSY is taken from the registered acc_busy. DONE is set a cycle after acc_busy
+  // falls, so BUSY clears in the same cycle and no read shows both clear for an ended access.
   for (genvar k = 0; k < 6; k++) begin : g_status
     always_ff @(posedge clk) begin
       if (read_status_n[k]) begin
@@ -1268,7 +1271,7 @@ module ofs_host_regs (
         acc_refused_q2[k] <= 1'b0;
         acc_aborted_q2[k] <= 1'b0;
       end else begin
-        acc_busy_q[k]     <= acc_busy[k];
+        acc_busy_q[k]     <= acc_busy_w[k];
         acc_done_q2[k]    <= acc_done[k];
         acc_nack_q2[k]    <= acc_nack_q[k];
         acc_refused_q2[k] <= acc_refused[k];
