@@ -1801,6 +1801,7 @@ module tb_ofs_host;
   int         fm_bits = 0, fm_bytes = 0;
   logic [23:0] fm_addr = '0;
   bit         fm_wel = 0, fm_stuck = 0, fm_last_busy = 0;
+  bit         fm_stick_program = 0;          // a program leaves WIP set for good
   int         fm_busy = 0;
   int         fm_errors = 0, fm_transfers = 0, fm_busy_polls = 0;
   realtime    fm_cs_fall = 0, fm_cs_rise = 0, fm_sck_rise = 0, fm_sck_edge = 0, fm_mosi_change = 0;
@@ -1885,6 +1886,7 @@ module tb_ofs_host;
     if (fm_cmd == 8'h02 && fm_wel && fm_bytes >= 5) begin
       fm_busy = 3;
       fm_wel = 0;
+      if (fm_stick_program) fm_stuck = 1;
     end
     if (fm_cmd == 8'hD8 && fm_wel && fm_bytes == 4) begin
       for (int i = 0; i < 65536; i++) fm_mem[{fm_addr[19:16], 16'(i)}] = 8'hFF;
@@ -2971,6 +2973,228 @@ module tb_ofs_host;
     reset_unit();
   endtask
 
+  // FL_STATUS AT THE END OF A TIMED-OUT COMMAND
+
+  // The polls start one clock later in each run, over one poll period of 167 clocks, so one of
+  // them samples FL_STATUS in each clock around the end of the command
+  task automatic test_flash_end();
+    logic [7:0] status;
+    int polls, wrong, wrong_end;
+    group = "flash-end";
+    reset_unit();
+    fm_stuck = 0;
+    tx_buf[3] = 8'h00;
+    reg_write(16'h7000, 1);
+    flash_args(24'h005000, 0, 0);
+    t_idle = 50.0;
+    fm_stick_program = 1;
+    polls = 0;
+    wrong = 0;
+    wrong_end = 0;
+    for (int step = 0; step < 168; step++) begin
+      int n;
+      reg_write1(16'h7101, 8'h3E);
+      @(posedge clk);
+      #3.0;
+      reg_write1(16'h7100, 8'h05);
+      #(10.0 * step);
+      n = 0;
+      do begin
+        reg_read1(16'h7101, status);
+        n++;
+        polls++;
+        if (status[1:0] == 2'b00) begin
+          wrong++;
+          if (wrong <= 3)
+            check(0, $sformatf("PROGRAM time-out, polls %0d ns after the write: poll %0d read 0x%02h, BUSY and DONE clear",
+                               10 * step, n, status));
+        end
+      end while (status[0] && n < 200);
+      reg_read1(16'h7101, status);
+      if (status != 8'h12) wrong_end++;
+      fm_stuck = 0;
+    end
+    check_eq(wrong, 0, "PROGRAM time-out: reads with BUSY and DONE clear");
+    check_eq(wrong_end, 0, "PROGRAM time-out: runs not ending with TIMEOUT and DONE");
+    $display("flash-end: 168 timed-out programs, %0d polls, %0d with BUSY and DONE clear", polls, wrong);
+    fm_stick_program = 0;
+    t_idle = 100.0;
+    check_eq(fm_errors, 0, "flash protocol during the time-outs");
+  endtask
+
+  // PROC_RESET INSIDE A TRANSFER
+
+  // Clock unit model: rst rises one clock after a PROC_RESET request and is held for 35 clocks,
+  // as in the device. With reset_release set it is held instead up to the first clock at or
+  // after that time, which places the release anywhere in a transfer.
+  bit      reset_model = 1'b0;
+  realtime reset_release = 0.0;
+  realtime reset_fall = 0.0;
+  int      soft_resets = 0;
+
+  always @(posedge clk) begin
+    if (reset_model && proc_reset_req && !rst) begin
+      int hold;
+      #1;
+      rst = 1'b1;
+      soft_resets++;
+      hold = 35;
+      if (reset_release > 0.0) hold = int'($ceil((reset_release - $realtime) / 10.0));
+      if (hold < 1) hold = 1;
+      repeat (hold) @(posedge clk);
+      #1;
+      rst = 1'b0;
+      reset_fall = $realtime;
+    end
+  end
+
+  realtime spi_first_rise = 0.0;
+  bit      spi_rise_pending = 1'b0;
+
+  always @(negedge spi_cs_n) spi_rise_pending = 1'b1;
+  always @(posedge spi_sck) if (spi_rise_pending) begin
+    spi_first_rise   = $realtime;
+    spi_rise_pending = 1'b0;
+  end
+
+  // Accesses and requests from the reset on
+  bit watch_tail = 1'b0;
+  int tail_writes, tail_reads, tail_requests;
+
+  always @(posedge clk) begin
+    if (watch_tail && soft_resets > 0 && !rst) begin
+      if (dut.bus_write) tail_writes++;
+      if (dut.bus_read) tail_reads++;
+      if (mem_reset_req || cam_restart != 6'd0 || tbl_we != 6'd0 || !flash_cs_n) tail_requests++;
+    end
+  end
+
+  task automatic test_reset_tail();
+    real half [6] = '{1000.0, 500.0, 125.0, 50.0, 30.0, 20.0};
+    group = "reset-tail";
+    reset_unit();
+    reset_model = 1'b1;
+    t_lead = 20.0;
+    t_lag  = 20.0;
+    foreach (half[r]) begin
+      real        target [$];
+      real        mhz;
+      int         wrong, first_byte, last_byte;
+      bit  [15:0] seen;
+      string      device_at;
+      sck_half = half[r];
+      mhz = 500.0 / half[r];
+
+      // Releases in half SCK periods from the first rising edge, byte j starting at 16 j: the
+      // device's length at five clock phases, every half period of bytes 4 and 5, and the
+      // edges of bytes 6 and 7
+      for (int i = 0; i < 5; i++) target.push_back(-1.0);
+      for (int h = 0; h < 16; h++) target.push_back(64.0 + h + 0.5);
+      for (int h = 0; h < 16; h++) begin
+        target.push_back(80.0 + h + 0.1);
+        target.push_back(80.0 + h + 0.9);
+      end
+      target.push_back(96.1);  target.push_back(96.9);  target.push_back(97.5);
+      target.push_back(110.5); target.push_back(111.1); target.push_back(111.9);
+      target.push_back(112.1); target.push_back(112.9); target.push_back(113.5);
+      target.push_back(125.5); target.push_back(126.1); target.push_back(126.9);
+
+      wrong = 0;
+      first_byte = 99;
+      last_byte = -1;
+      seen = '0;
+      device_at = "";
+      foreach (target[i]) begin
+        real position, first_position;
+        int  nbytes;
+
+        // The transfer as written, then one whose bits from the first SCK edge after the release
+        // on are a write of 0x3D to IRQ_MASK, so that a byte taken at any bit offset is seen
+        for (int aligned = 0; aligned < 2; aligned++) begin
+          logic [7:0] tail [16];
+          realtime    first_rise;
+          int         at_byte, at_half, start_bit;
+          bit         miso_zero, ok;
+          string      where;
+
+          tx_buf[0] = 8'h02; tx_buf[1] = 8'h00; tx_buf[2] = 8'h02; tx_buf[3] = 8'h81;
+          if (!aligned) begin
+            tx_buf[4] = 8'h02; tx_buf[5] = 8'h00; tx_buf[6] = 8'h05; tx_buf[7] = 8'h3D;
+            nbytes = 8;
+          end else begin
+            logic [31:0] write_mask;
+            write_mask = 32'h0200053D;
+            start_bit = int'($floor(first_position / 2.0)) + 1;
+            if (start_bit < 32) start_bit = 32;
+            nbytes = (start_bit + 32 + 7) / 8;
+            for (int b = 4; b < nbytes; b++) tx_buf[b] = 8'h00;
+            for (int n = 0; n < 32; n++) tx_buf[(start_bit + n) / 8][7 - (start_bit + n) % 8] = write_mask[31 - n];
+          end
+
+          @(posedge clk);
+          #(0.7 + 1.9 * (i % 5));
+          reset_release = target[i] < 0.0 ? 0.0 : $realtime + t_lead + target[i] * sck_half;
+          soft_resets   = 0;
+          tail_writes   = 0;
+          tail_reads    = 0;
+          tail_requests = 0;
+          watch_tail    = 1'b1;
+          spi_transfer(nbytes, 0);
+          first_rise = spi_first_rise;
+          for (int b = 0; b < nbytes; b++) tail[b] = rx_buf[b];
+          wait (!rst);
+          #(1000.0);
+          watch_tail = 1'b0;
+
+          // The next transfer, from its first byte
+          reg_read(16'h0000, 6);
+
+          position = (reset_fall - first_rise) / sck_half;
+          at_byte  = int'($floor(position / 16.0));
+          at_half  = int'($floor(position)) % 16;
+          where    = $sformatf("release in byte %0d, half period %0d", at_byte, at_half);
+          where    = {where, at_half % 2 == 0 ? " (SCK high)" : " (SCK low)"};
+          if (aligned) where = {"aligned tail, ", where};
+          if (target[i] < 0.0) where = {"device reset length, ", where};
+          if (!aligned) begin
+            first_position = position;
+            if (target[i] < 0.0 && device_at == "") device_at = $sformatf("byte %0d, half period %0d", at_byte, at_half);
+            if (at_byte >= 4 && at_byte <= 7) seen[at_half] = 1'b1;
+            if (at_byte < first_byte) first_byte = at_byte;
+            if (at_byte > last_byte) last_byte = at_byte;
+          end else begin
+            check(position - first_position < 0.01 && first_position - position < 0.01,
+                  $sformatf("%0.1f MHz, %s: same release as the transfer as written", mhz, where));
+          end
+
+          miso_zero = 1'b1;
+          for (int b = 0; b < nbytes; b++) if (tail[b] != 8'h00) miso_zero = 1'b0;
+          ok = soft_resets == 1 && tail_writes == 0 && tail_reads == 0 && tail_requests == 0 && miso_zero
+               && rx_buf[4] == 8'h5A && rx_buf[6] == 8'h01 && rx_buf[9] == 8'h01;
+          if (!ok) begin
+            wrong++;
+            if (wrong <= 3) begin
+              string seen_after;
+              seen_after = $sformatf("%0d writes, %0d reads, %0d resets and %0d requests after the reset",
+                                     tail_writes, tail_reads, soft_resets - 1, tail_requests);
+              if (!miso_zero) seen_after = {seen_after, ", MISO driven"};
+              check(0, $sformatf("%0.1f MHz, %s: IRQ_MASK 0x%02h, CONTROL 0x%02h, ID 0x%02h, %s", mhz, where,
+                                 rx_buf[9], rx_buf[6], rx_buf[4], seen_after));
+            end
+          end
+        end
+      end
+      check_eq(wrong, 0, $sformatf("%0.1f MHz: transfers with a byte taken after the PROC_RESET byte", mhz));
+      check(seen == 16'hFFFF, $sformatf("%0.1f MHz: releases in every half period of a byte, seen 0x%04h", mhz, seen));
+      $display("reset-tail: %0.1f MHz, %0d releases of two transfers each, in bytes %0d to %0d, device length in %s, %0d wrong",
+               mhz, target.size(), first_byte, last_byte, device_at, wrong);
+    end
+    reset_model = 1'b0;
+    reset_release = 0.0;
+    sck_half = 20.0;
+    reset_unit();
+  endtask
+
   string only;
 
   initial begin
@@ -3009,6 +3233,8 @@ module tb_ofs_host;
     if (only == "" || only == "timer")      test_timer();
     if (only == "" || only == "imu-timeout") test_imu_timeout();
     if (only == "" || only == "proc-reset") test_proc_reset();
+    if (only == "" || only == "flash-end")  test_flash_end();
+    if (only == "" || only == "reset-tail") test_reset_tail();
 
     $display("SUMMARY tb_ofs_host: %0d checks, %0d failures: %s", checks, failures,
              failures == 0 ? "PASS" : "FAIL");
