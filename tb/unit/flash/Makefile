@@ -53,7 +53,7 @@ $(BUILD)/obj/tb: $(RTL) $(TB) $(MODEL)
 
 sim: $(BUILD)/obj/tb $(BUILD)/update.seq $(BUILD)/preload.hex
 	cd $(BUILD) && ./obj/tb $(RUNARGS) $(PLUSARGS) +contents_bytes=$$(wc -l < contents.hex) > sim.log 2>&1; status=$$?; \
-	  grep "^SUMMARY\|^FAIL\|^update:\|^flash model:" sim.log; \
+	  grep "^SUMMARY\|^FAIL\|^update:\|^status:\|^flash model:" sim.log; \
 	  grep -q "^SUMMARY tb_flash: .* 0 failures: PASS" sim.log && [ $$status -eq 0 ]
 
 # Planted fault: the testbench expects the golden region to be writable, and must fail

@@ -760,6 +760,113 @@ module tb_flash;
     flash.t_erase = T_ERASE;
   endtask
 
+  // FL_STATUS POLLED BACK TO BACK
+
+  // A poll of FL_STATUS takes 167 clocks at 25 MHz with CS_N high for 50 ns. The polls start one
+  // clock later in each run, over one poll period, so one of them samples the register in each
+  // clock around the end of the command. Every read must show BUSY or DONE.
+  localparam int POLL_CLOCKS = 167;
+
+  int status_polls, status_wrong;
+
+  task automatic poll_sweep(input int code, input string what, input int want_end);
+    int wrong, wrong_end;
+    wrong = 0;
+    wrong_end = 0;
+    for (int step = 0; step <= POLL_CLOCKS; step++) begin
+      logic [7:0] status;
+      int n;
+      clear_status();
+      @(posedge clk);
+      #3.0;
+      reg_write1(FL_CMD, code);
+      #(10.0 * step);
+      n = 0;
+      do begin
+        reg_read1(FL_STATUS, status);
+        n++;
+        status_polls++;
+        if ((status & (BUSY | DONE)) == 0) begin
+          wrong++;
+          if (wrong <= 3)
+            check(0, $sformatf("%s, polls %0d ns after the write: poll %0d read 0x%02h, BUSY and DONE clear",
+                               what, 10 * step, n, status));
+        end
+      end while ((status & BUSY) != 0 && n < 2000);
+      reg_read1(FL_STATUS, status);
+      if (status != want_end) wrong_end++;
+    end
+    status_wrong += wrong;
+    check_eq(wrong, 0, {what, ": reads with BUSY and DONE clear"});
+    check_eq(wrong_end, 0, {what, ": runs not ending with the expected FL_STATUS"});
+  endtask
+
+  // A refused command starts nothing and sets no DONE, so every poll shows the refusal alone
+  task automatic poll_refused(input int code, input int address, input int want, input string what);
+    int wrong;
+    wrong = 0;
+    reg_write3(FL_ADDR, address);
+    for (int step = 0; step < 10; step++) begin
+      logic [7:0] status;
+      clear_status();
+      @(posedge clk);
+      #3.0;
+      reg_write1(FL_CMD, code);
+      #(10.0 * step);
+      for (int n = 0; n < 4; n++) begin
+        reg_read1(FL_STATUS, status);
+        status_polls++;
+        if (status != want) begin
+          wrong++;
+          if (wrong <= 3) check(0, $sformatf("%s, poll %0d read 0x%02h, want 0x%02h", what, n, status, want));
+        end
+      end
+    end
+    check_eq(wrong, 0, {what, ": polls not reading the refusal"});
+  endtask
+
+  task automatic test_status_polls();
+    group = "status";
+    flash.t_erase = 30_000.0;
+    flash.t_program = 10_000.0;
+    t_idle = 50.0;
+    status_polls = 0;
+    status_wrong = 0;
+    clear_status();
+    reg_write3(FL_ADDR, 24'h001000);
+    reg_write1(FL_LEN, 241);
+    poll_sweep(8'h06, "READ of 242 bytes", DONE);
+    poll_sweep(8'h01, "READ_ID", DONE);
+    poll_sweep(8'h02, "READ_STATUS", DONE);
+    poll_sweep(8'h03, "WRITE_ENABLE", DONE);
+    reg_write3(FL_COUNT, 100);
+    poll_sweep(8'h07, "CRC of 100 bytes", DONE);
+    reg_write3(FL_COUNT, 0);
+    poll_sweep(8'h07, "CRC of nothing", DONE);
+    reg_write3(FL_ADDR, 24'h3E0000);
+    poll_sweep(8'h04, "ERASE", DONE);
+    for (int i = 0; i < 256; i++) tx_buf[3 + i] = 8'h00;
+    reg_write(FL_BUF, 256);
+    reg_write3(FL_ADDR, 24'h3E0007);
+    reg_write1(FL_LEN, 241);
+    poll_sweep(8'h05, "PROGRAM of 242 bytes", DONE);
+    check(flash.mem[24'h3E0007] == 8'h00 && flash.mem[24'h3E00F8] == 8'h00 && flash.mem[24'h3E00F9] == 8'hFF,
+          "PROGRAM wrote FL_BUF[0..FL_LEN]");
+
+    poll_refused(8'h00, 24'h000000, BAD_ARG, "code 0");
+    poll_refused(8'h09, 24'h000000, BAD_ARG, "code 0x09");
+    poll_refused(8'h04, 24'h400000, GOLDEN, "ERASE of 0x400000");
+    poll_refused(8'h05, 24'h4000F0, GOLDEN | BAD_ARG, "PROGRAM of 0x4000F0 across a page");
+    reg_write1(FL_LEN, 8'h00);
+    poll_refused(8'h05, 24'hFFFF00, GOLDEN, "PROGRAM of 0xFFFF00");
+
+    $display("status: %0d polls of FL_STATUS at 25 MHz, %0d with BUSY and DONE clear", status_polls, status_wrong);
+    clear_status();
+    t_idle = 100.0;
+    flash.t_erase = T_ERASE;
+    flash.t_program = T_PROGRAM;
+  endtask
+
   // FULL-LENGTH UPDATE
 
   task automatic test_full();
@@ -813,6 +920,7 @@ module tb_flash;
       test_timeout();
       test_cuts();
       test_flow_during_erase();
+      test_status_polls();
     end
 
     group = "pins";
