@@ -3022,6 +3022,62 @@ module tb_ofs_host;
     check_eq(fm_errors, 0, "flash protocol during the time-outs");
   endtask
 
+  // ACCESS_CTRL AT THE END OF AN ACCESS
+
+  // The same sweep as for FL_STATUS, on the ACCESS_CTRL of camera 1 with the health unit stub
+  // ending each access after 300 cycles. Every read must show BUSY or DONE.
+  task automatic access_sweep(input logic [7:0] request_bits, input bit nack, input logic [7:0] want_end,
+                              input string what);
+    int base, polls, wrong, wrong_end;
+    logic [7:0] value;
+    base = cam_base(1);
+    hs_nack[1] = nack;
+    polls = 0;
+    wrong = 0;
+    wrong_end = 0;
+    for (int step = 0; step < 168; step++) begin
+      int n;
+      @(posedge clk);
+      #3.0;
+      reg_write1(base + 'h3A, request_bits);
+      #(10.0 * step);
+      n = 0;
+      do begin
+        reg_read1(base + 'h3A, value);
+        n++;
+        polls++;
+        if ((value & 8'h0C) == 8'h00) begin
+          wrong++;
+          if (wrong <= 3)
+            check(0, $sformatf("%s, polls %0d ns after the request: poll %0d read 0x%02h, BUSY and DONE clear",
+                               what, 10 * step, n, value));
+        end
+      end while (value[2] && n < 200);
+      reg_read1(base + 'h3A, value);
+      if (value != want_end) wrong_end++;
+    end
+    hs_nack[1] = 0;
+    check_eq(wrong, 0, {what, ": reads with BUSY and DONE clear"});
+    check_eq(wrong_end, 0, {what, ": runs not ending with the expected ACCESS_CTRL"});
+    check_eq(hs_pulses[1][request_bits == 8'h01 ? 2 : 3], 168, {what, ": one request a run"});
+    $display("access-end: %s, 168 accesses, %0d polls, %0d with BUSY and DONE clear", what, polls, wrong);
+  endtask
+
+  task automatic test_access_end();
+    group = "access-end";
+    join_all();
+    hs_reset();
+    hs_enable = 1'b1;
+    hs_cycles = 300;
+    t_idle = 50.0;
+    access_sweep(8'h01, 1'b0, 8'h08, "write access");
+    access_sweep(8'h02, 1'b1, 8'h18, "read access ending on a NACK");
+    t_idle = 100.0;
+    wait_health_idle();
+    hs_enable = 1'b0;
+    hs_cycles = 60;
+  endtask
+
   // PROC_RESET INSIDE A TRANSFER
 
   // Clock unit model: rst rises one clock after a PROC_RESET request and is held for 35 clocks,
@@ -3234,6 +3290,7 @@ module tb_ofs_host;
     if (only == "" || only == "imu-timeout") test_imu_timeout();
     if (only == "" || only == "proc-reset") test_proc_reset();
     if (only == "" || only == "flash-end")  test_flash_end();
+    if (only == "" || only == "access-end") test_access_end();
     if (only == "" || only == "reset-tail") test_reset_tail();
 
     $display("SUMMARY tb_ofs_host: %0d checks, %0d failures: %s", checks, failures,
