@@ -7,6 +7,7 @@ module ofs_sdram_ctrl #(
   input  logic        clk,
   input  logic        clk_fwd,
   input  logic        rst,
+  input  logic        rst_cold,                        // whole-device reset, asserted with rst
   output logic        ready,
   output logic        refresh_late,
 
@@ -52,6 +53,11 @@ module ofs_sdram_ctrl #(
   localparam int WRITE_TO_ACT  = BL - 1 + T_WR + T_RP;   // WRITE with auto precharge, same bank
   localparam int READ_TO_WRITE = CL + BL + 1;            // one idle bus clock for turnaround
 
+  // A reset can cut the controller right after a WRITE with auto precharge. A warm start leaves
+  // the banks alone for as long as that write needs before its PRECHARGE ALL, which also covers
+  // tRAS, tRFC and tMRD of any other command cut by the reset.
+  localparam int SETTLE_CYCLES = WRITE_TO_ACT;
+
   localparam logic [11:0] MODE_WORD = 12'h033;           // burst write, CL 3, sequential, BL 8
 
   // {cs_n, ras_n, cas_n, we_n}
@@ -73,9 +79,10 @@ module ofs_sdram_ctrl #(
   localparam int WAIT_BITS = $clog2(INIT_CYCLES + 1) < 4 ? 4 : $clog2(INIT_CYCLES + 1);
 
   // INITIALISATION
-  typedef enum logic [2:0] {S_WAIT, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN} phase_t;
+  typedef enum logic [2:0] {S_START, S_WAIT, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN} phase_t;
 
   phase_t      phase;
+  logic        warm;                                   // initialised since the last cold reset
   logic [WAIT_BITS-1:0] wait_count;
   logic        wait_done;                              // wait_count is zero
   logic [3:0]  init_refreshes;
@@ -262,7 +269,7 @@ module ofs_sdram_ctrl #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase          <= S_WAIT;
+      phase          <= S_START;
       wait_count     <= WAIT_BITS'(INIT_CYCLES);
       wait_done      <= INIT_CYCLES == 0;
       init_refreshes <= '0;
@@ -326,6 +333,17 @@ module ofs_sdram_ctrl #(
       if (phase == S_RUN && refresh_count > 12'(REFRESH_MAX)) refresh_late <= 1'b1;
 
       case (phase)
+        // The devices keep power and clock through a clk_mem reset, so a warm start skips the
+        // power-up wait. The rest of the sequence closes any row left open and makes up the
+        // refreshes owed within about 100 clocks.
+        S_START: begin
+          if (warm) begin
+            wait_count <= WAIT_BITS'(SETTLE_CYCLES);
+            wait_done  <= 1'b0;
+          end
+          phase <= S_WAIT;
+        end
+
         S_WAIT:
           if (wait_done) begin
             cmd_a      <= CMD_PRE;
@@ -431,6 +449,10 @@ module ofs_sdram_ctrl #(
       endcase
     end
   end
+
+  always_ff @(posedge clk or posedge rst_cold)
+    if (rst_cold)   warm <= 1'b0;
+    else if (ready) warm <= 1'b1;
 
   // WRITE DATA TAKES
   // A stream stays out of the arbitration until its port's answer to the 32nd take can have

@@ -246,6 +246,7 @@ module ofs_top #(
   logic [191:0] ws_data;
   logic [5:0]   rs_valid;
   logic [31:0]  rs_data [2];
+  logic [1:0]   rst_ports;                   // clk_mem reset of the three ports of each SDRAM
 
   logic [5:0]   chain_reset;
 
@@ -307,7 +308,7 @@ module ofs_top #(
       .patch_d        (patch_d[28*k +: 28]),
       .patch_e        (patch_e[29*k +: 29]),
       .clk_mem        (clk_mem),
-      .rst_mem        (rst_mem),
+      .rst_mem        (rst_ports[k / 3]),
       .ws_req         (ws_req[k]),
       .ws_addr        (ws_addr[22*k +: 22]),
       .ws_take        (ws_take[k]),
@@ -407,11 +408,25 @@ module ofs_top #(
   // SDRAM CONTROLLERS
   logic [1:0]  mem_ready, refresh_late;
   logic [31:0] busy_count [2];
+  logic        rst_mem_cold;
+
+  // Only the whole-device reset makes the controllers wait out the SDRAM power-up time. rst_cam
+  // is that reset alone, so it is synchronized again here for a release on clk_mem.
+  ofs_reset_sync u_rst_mem_cold (.clk(clk_mem), .rst_in(rst_cam), .rst_out(rst_mem_cold));
+
+  // The ports of each SDRAM stay in reset until its controller is ready, so that no stream
+  // restarts while the controller initialises.
+  for (genvar d = 0; d < 2; d++) begin : g_port_reset
+    always_ff @(posedge clk_mem or posedge rst_mem)
+      if (rst_mem) rst_ports[d] <= 1'b1;
+      else         rst_ports[d] <= ~mem_ready[d];
+  end
 
   ofs_sdram_ctrl #(.INIT_CYCLES(SDRAM_INIT_CYCLES)) u_mem0 (
     .clk         (clk_mem),
     .clk_fwd     (clk_mem_fwd),
     .rst         (rst_mem),
+    .rst_cold    (rst_mem_cold),
     .ready       (mem_ready[0]),
     .refresh_late(refresh_late[0]),
     .ws_req      (ws_req[2:0]),
@@ -440,6 +455,7 @@ module ofs_top #(
     .clk         (clk_mem),
     .clk_fwd     (clk_mem_fwd),
     .rst         (rst_mem),
+    .rst_cold    (rst_mem_cold),
     .ready       (mem_ready[1]),
     .refresh_late(refresh_late[1]),
     .ws_req      (ws_req[5:3]),

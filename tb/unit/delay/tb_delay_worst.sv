@@ -99,7 +99,7 @@ module tb_delay_worst #(
   wire  [31:0] sd_dq;
 
   ofs_sdram_ctrl #(.INIT_CYCLES(100)) u_ctrl (
-    .clk(clk_mem), .clk_fwd(clk_mem_fwd), .rst(rst_mem), .ready(mem_ready), .refresh_late(refresh_late),
+    .clk(clk_mem), .clk_fwd(clk_mem_fwd), .rst(rst_mem), .rst_cold(rst_mem), .ready(mem_ready), .refresh_late(refresh_late),
     .ws_req(ws_req), .ws_addr(ws_addr), .ws_take(ws_take), .ws_data(ws_data),
     .rs_req(rs_req), .rs_addr(rs_addr), .rs_ack(rs_ack), .rs_valid(rs_valid), .rs_data(rs_data),
     .busy_count(busy_count),

@@ -25,6 +25,7 @@ module tb_sdram_ctrl;
   always @(clk) clk_fwd <= #(PHASE) clk;
 
   logic        ready, refresh_late;
+  wire         rst_cold = rst;          // every reset here is a power-up reset
   logic [2:0]  ws_req = '0, ws_take, rs_req = '0, rs_ack, rs_valid;
   logic [65:0] ws_addr = '0, rs_addr = '0;
   logic [95:0] ws_data = '0;
