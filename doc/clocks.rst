@@ -125,9 +125,10 @@ Eleven clocks use the global network, and the stub top used 11 of the 56 DCCA. c
 clk_mem come from one VCO, but nextpnr checks no path between two clock nets against a
 constraint, so every path between them is a crossing below. The two ODDRX1F on clk_mem_fwd have constant inputs and a
 reset tied low, so clk_mem_fwd has no crossing. The reset of the XCLK outputs is the only
-signal in the clk_cam domain, and it is used there alone. ``imu_sck`` is not a clock of the
-FPGA. The IMU reader makes it as data in clk_proc, at clk_proc / 10, and it leaves through an
-output register like ``imu_cs_n`` and ``imu_mosi``.
+signal in the clk_cam domain. Besides the XCLK outputs it reaches only the reset synchronizer on
+clk_mem that gives the SDRAM controllers the whole-device reset (Resets). ``imu_sck`` is not a
+clock of the FPGA. The IMU reader makes it as data in clk_proc, at clk_proc / 10, and it leaves
+through an output register like ``imu_cs_n`` and ``imu_mosi``.
 
 Timing sign-off
 ---------------
@@ -242,6 +243,10 @@ is given).
      - two flip-flops (levels)
      - single bits below 10 ns
      - 1.91 ns (clk_mem to clk_proc)
+   * - whole-device reset into the SDRAM controllers, clk_cam to clk_mem
+     - reset synchronizer on clk_mem (``u_rst_mem_cold``), asserted asynchronously
+     - none for the assertion, release below one clk_mem period (8 ns). The flop it clears in each controller is 0 from the assertion until 200 µs after the release
+     - not routed yet
    * - SPI write byte, spi_sck to clk_proc
      - byte register loaded on the 8th rising edge and held for 8 SCK periods, toggle, two flip-flops and edge detect in clk_proc
      - data delay minus toggle delay below 10 ns
@@ -321,7 +326,7 @@ synchronous paths and are timed by nextpnr.
    * - clk_mem
      - MEM_RESET (CONTROL bit 6) or whole device
      - reset synchronizer on clk_mem
-     - SDRAM re-initialized, stream FIFOs reset by handshake, frames in flight lose their reference
+     - SDRAM rows closed and refreshed, stream ports held until their controller is ready, stream FIFOs reset by handshake, frames in flight lose their reference
    * - cam_pclk[k]
      - health sequencer, CAM_RESTART bit k, RUN = 0 or whole device
      - asserted asynchronously because the clock may be gone, released after the pixel clock has run for three edges
@@ -334,6 +339,13 @@ synchronous paths and are timed by nextpnr.
      - CS_N high
      - none, direct asynchronous clear
      - bit counter and shift register only, so a cut byte is never written
+
+The SDRAM controllers also take the whole-device reset alone, from ``rst_cam`` synchronized
+again on clk_mem, because only that reset needs the 200 µs power-up wait. After a MEM_RESET the
+devices have kept power, clock and mode, and the controllers precharge, refresh and load the mode
+again within about 100 clk_mem cycles. The clk_mem reset of the three stream ports of each SDRAM
+is a flop on clk_mem, set with the clk_mem reset and cleared one cycle after the controller's
+``ready``, so it adds no crossing.
 
 The IMU reader is reset with clk_proc:
 
@@ -363,6 +375,7 @@ Rules that verification checks:
 - No port accepts a transfer while the logic behind it is in reset. A stream port in reset never
   raises ws_req or rs_req, a controller in reset or before init never pulses ws_take, rs_ack or
   rs_valid, and an asynchronous FIFO side in reset reports full or empty and drops its inputs.
+- The stream ports of an SDRAM stay in reset until its controller is ready.
 - Any reset of either side of an asynchronous FIFO empties both sides through the handshake, and
   neither side accepts data until both have left reset.
 - While clk_proc is in reset, SPI bytes that arrive are dropped and MISO drives 0 until CS_N

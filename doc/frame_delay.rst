@@ -129,6 +129,12 @@ frame from the first affected one. The products unit treats a frame as valid onl
 | clk_mem or chain reset     | lost or cut         | invalid              | none            |
 +----------------------------+---------------------+----------------------+-----------------+
 
+The port's ``rst_mem`` is asserted with the clk_mem reset and held until the port's SDRAM
+controller is ready, so a stream never restarts while its controller sets up the SDRAM, and the
+write FIFO cannot fill in that time. The frame in which a clk_mem reset falls is lost, and the write
+stream restarts at the first frame start after the release. A write or read lost to the reset
+counts no overrun.
+
 ``act_w``, ``act_h`` and ``cam_local`` are used in the clk_mem domain through a synchronizer and
 must change only while the chain is in reset.
 

@@ -158,7 +158,7 @@ cam_frames           96    in    frames captured, 16 bits per camera
 cam_faults           48    in    timing faults, 8 bits per camera
 cam_overruns         48    in    overruns as counted in OVERRUNS, 8 bits per camera
 mem_status           4     in    sd0 ready, sd1 ready, sd0 refresh late, sd1 refresh late
-mem_error            1     in    one-cycle pulse, FIFO overflow or underrun or late refresh
+mem_error            1     in    one-cycle pulse, an overrun of any camera as counted in OVERRUNS
 flash_sck            1     out   flash SCK, to ``ofs_usrmclk``, low when idle
 flash_cs_n           1     out   flash chip select, high when idle
 flash_mosi           1     out   flash IO0, changes with the falling edge of ``flash_sck``
@@ -572,7 +572,8 @@ Offset  Name           Access       Reset         Fields and effect
                                                   the value to GAIN_REG. Reads the last accepted value
 +0x18   FRAMES         RO           0             2 bytes, frames captured mod 65536
 +0x1A   FAULTS         RO           0             timing faults, saturating
-+0x1B   OVERRUNS       RO           0             stream FIFO overflows and underruns, patch-sum queue overflows and frames started before their reference rows, saturating
++0x1B   OVERRUNS       RO           0             stream FIFO overflows and underruns, patch-sum queue overflows and frames started before their reference rows, saturating.
+                                                  A clk_mem reset counts none
 +0x1C   CLIP           RW           1023          2 bytes, 10 bits, clip level of CLIPPED, taken at the camera's next frame
                                                   start
 +0x1E   EXP_FRAMES     RW           2             3 bits, frame starts after the end of an exposure or gain transfer whose
@@ -1059,8 +1060,11 @@ clk_proc       PROC_RESET, or the device  All registers return to their reset va
                                           dropped, and EXP_SET and GAIN_SET clear, so no exposure or gain is
                                           written after the power-up start. An I2C transfer under way stops
                                           at once with both lines released.
-clk_mem        MEM_RESET, or init         No effect on the host unit, the 2.1 state included. MEM_STATUS shows
-                                          the controllers not ready and the chains mark their frames invalid.
+clk_mem        MEM_RESET, or the device   No effect on the host unit, the 2.1 state included. MEM_STATUS shows
+               reset                      the controllers not ready until they have set up their SDRAMs, about
+                                          1 µs after a MEM_RESET and 200 µs after the device reset. The chains
+                                          mark the frames that the reset cuts and the frames after them
+                                          invalid. No overrun is counted and MEM_ERROR is not raised.
 camera k       health sequencer or        The camera leaves the sets by ``cam_leave`` and rejoins with its first
                CAM_RESTART                post after recovery. Its settings are kept, the last accepted
                                           exposure and gain included. Its requests end as in Sensor requests,

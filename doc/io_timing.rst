@@ -103,6 +103,27 @@ smallest slack                       0.58   0.83     0.67     0.42   0.17
 - The first-write-word row applies only if the DQ drivers turn on in the same cycle as the
   WRITE. Turning them on a cycle earlier gives the command figure instead.
 
+The controller keeps the row and refresh limits through a MEM_RESET:
+
+================================ ================= ==========================================
+Figure                           Value             Source
+================================ ================= ==========================================
+power-up wait, NOP with CKE high 200 µs min        AS4C4M32SA data sheet
+tRAS, ACTIVE to PRECHARGE        100 µs max        same
+refresh                          4,096 in 64 ms    same
+refreshes postponed              8 max             assumed
+================================ ================= ==========================================
+
+- An AUTO REFRESH falls due every 1,850 clk_mem cycles (14.8 µs), and REFRESH LATE is set if
+  one is more than 1,953 cycles (15.6 µs) behind the last.
+- After the device reset the controller waits 25,000 cycles (200 µs), then issues PRECHARGE
+  ALL, 8 AUTO REFRESH and LOAD MODE.
+- After a MEM_RESET it waits only 12 cycles, the time a WRITE with auto precharge cut by the
+  reset still needs, and then runs the same sequence. A row left open by the reset is closed
+  about 1 µs after the reset, and at most one refresh is postponed.
+- A loss of PLL lock gives the device reset and therefore the power-up wait, so a row that the
+  loss leaves open stays open through the wait.
+
 Cameras
 -------
 

@@ -203,8 +203,9 @@ Whole device            PLL lock lost                     every domain, asserted
 clk_proc                PROC_RESET bit                    chains, solver, registers to defaults,
                                                           flow banks empty, every stream FIFO reset,
                                                           IMU reader restarted at ID, derotation off
-clk_mem                 MEM_RESET bit                     both SDRAMs re-initialised, every stream
-                                                          FIFO reset, frames in flight invalid
+clk_mem                 MEM_RESET bit                     both SDRAMs precharged, refreshed and set
+                                                          up again without the power-up wait, every
+                                                          stream FIFO reset, frames in flight invalid
 pclk[k]                 fault, CAM_RESTART, STOP          capture of camera k and its whole chain
 spi_sck                 CS_N high                         shift logic only, a cut byte writes nothing
 ======================  ================================  =========================================
@@ -212,8 +213,13 @@ spi_sck                 CS_N high                         shift logic only, a cu
 No port accepts a transfer while the logic behind it is in reset. A stream FIFO between clk_proc and
 clk_mem is reset as a unit from either side by a handshake. The side that sees the reset first
 holds its pointer at zero until the far side has acknowledged and let go, so stale words never
-reach the far side. The stream restarts at its camera's next frame start, and that frame has no
-valid reference.
+reach the far side. The ports of an SDRAM stay in reset until its controller is ready. Each stream
+then restarts at its camera's next frame start, and that frame has no valid reference.
+
+Only the whole-device reset makes the SDRAM controllers wait the 200 µs power-up time. After a
+MEM_RESET the devices still have power, clock and mode, so the controllers close every open row
+and refresh at once and are ready again about 1 µs after the write. The SDRAMs stay within their
+data sheet through the reset, and the frames it cuts count no overrun and raise no MEM_ERROR.
 
 Camera loss and recovery
 ------------------------

@@ -487,7 +487,7 @@ module ofs_frame_delay #(
   // their asynchronous reset.
   logic mem_hold;
 
-  // rst_mem sets the hold flop instead of entering the logic, so the device-wide reset net ends
+  // rst_mem sets the hold flop instead of entering the logic, so the shared reset net ends
   // at a flop here and no gate is shared with the other ports.
   always_ff @(posedge clk_mem or posedge rst_mem)
     if (rst_mem) mem_hold <= 1'b1;
