@@ -243,8 +243,8 @@ is given).
      - two flip-flops (levels)
      - single bits below 10 ns
      - 1.91 ns (clk_mem to clk_proc)
-   * - whole-device reset into the SDRAM controllers, clk_cam to clk_mem
-     - reset synchronizer on clk_mem (``u_rst_mem_cold``), asserted asynchronously
+   * - whole-device reset into the SDRAM controllers, clk_proc to clk_mem
+     - reset synchronizer on clk_mem (``u_rst_mem_cold``) from the lock detect, beside that of the clk_mem reset, asserted asynchronously
      - none for the assertion, release below one clk_mem period (8 ns). The flop it clears in each controller is 0 from the assertion until 200 µs after the release
      - not routed yet
    * - SPI write byte, spi_sck to clk_proc
@@ -344,8 +344,8 @@ synchronous paths and are timed by nextpnr.
      - none, direct asynchronous clear or set
      - bit counter and shift register on CS_N high, so a cut byte is never written. The clk_proc reset sets the drop flag, so no further byte of the transfer under way reaches clk_proc
 
-The SDRAM controllers also take the whole-device reset alone, from ``rst_cam`` synchronized
-again on clk_mem, because only that reset needs the 200 µs power-up wait. After a MEM_RESET the
+The SDRAM controllers also take the whole-device reset alone, through a reset synchronizer of its
+own on clk_mem in the reset unit, because only that reset needs the 200 µs power-up wait. After a MEM_RESET the
 devices have kept power, clock and mode, and the controllers precharge, refresh and load the mode
 again within about 100 clk_mem cycles. The clk_mem reset of the three stream ports of each SDRAM
 is a flop on clk_mem, set with the clk_mem reset and cleared one cycle after the controller's

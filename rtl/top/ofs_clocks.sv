@@ -12,6 +12,7 @@ module ofs_clocks #(
   output logic clk_cam,
   output logic rst_proc,
   output logic rst_mem,
+  output logic rst_mem_cold,      // clk_mem reset of the whole device only
   output logic rst_cam
 );
 
@@ -64,6 +65,7 @@ module ofs_clocks #(
   // DOMAIN RESETS
   ofs_reset_sync u_rst_proc (.clk(clk_proc), .rst_in(device_reset | proc_hold), .rst_out(rst_proc));
   ofs_reset_sync u_rst_mem  (.clk(clk_mem),  .rst_in(device_reset | mem_hold),  .rst_out(rst_mem));
+  ofs_reset_sync u_rst_mem_cold (.clk(clk_mem), .rst_in(device_reset), .rst_out(rst_mem_cold));
   ofs_reset_sync u_rst_cam  (.clk(clk_cam),  .rst_in(device_reset),             .rst_out(rst_cam));
 
 endmodule

@@ -63,7 +63,7 @@ module ofs_top #(
 
   // CLOCKS AND RESETS
   logic clk_proc, clk_mem, clk_mem_fwd, clk_cam;
-  logic rst_proc, rst_mem, rst_cam;
+  logic rst_proc, rst_mem, rst_mem_cold, rst_cam;
   logic proc_reset_req, mem_reset_req;
 
   ofs_clocks #(.FWD_PHASE_DEG(FWD_PHASE_DEG)) u_clocks (
@@ -76,6 +76,7 @@ module ofs_top #(
     .clk_cam        (clk_cam),
     .rst_proc       (rst_proc),
     .rst_mem        (rst_mem),
+    .rst_mem_cold   (rst_mem_cold),
     .rst_cam        (rst_cam)
   );
 
@@ -408,11 +409,6 @@ module ofs_top #(
   // SDRAM CONTROLLERS
   logic [1:0]  mem_ready, refresh_late;
   logic [31:0] busy_count [2];
-  logic        rst_mem_cold;
-
-  // Only the whole-device reset makes the controllers wait out the SDRAM power-up time. rst_cam
-  // is that reset alone, so it is synchronized again here for a release on clk_mem.
-  ofs_reset_sync u_rst_mem_cold (.clk(clk_mem), .rst_in(rst_cam), .rst_out(rst_mem_cold));
 
   // The ports of each SDRAM stay in reset until its controller is ready, so that no stream
   // restarts while the controller initialises.
