@@ -14,9 +14,13 @@ module ofs_flow_buffer (
   input  logic [1:0]  flow_conf,
   input  logic        flow_derot,
   input  logic [5:0]  cam_leave,
+  input  logic [5:0]  chain_reset,      // level, chain k held in reset
 
+  input  logic        run,
   input  logic [3:0]  grid_cols,
   input  logic [3:0]  grid_rows,
+  input  logic [10:0] line_total,
+  input  logic [9:0]  frame_lines,
 
   // Host reads, addresses 0x7FFC and up
   input  logic        bus_read,
@@ -65,13 +69,26 @@ module ofs_flow_buffer (
   end
 
   // RESULT PIPELINE
+  // Camera k is gone from its cam_leave until its chain has left reset again, which covers
+  // results that the solver delivers after the leave. The leave comes a cycle or two ahead of
+  // the chain reset, so it is held until the reset is seen. The gone mask travels with the
+  // results, so a result that came in before the leave is still taken.
+  logic [5:0] leave_wait;
+  logic [5:0] gone;
+
+  always_ff @(posedge clk) begin
+    if (rst) leave_wait <= '0;
+    else     leave_wait <= (leave_wait | cam_leave) & ~chain_reset;
+  end
+
+  assign gone = cam_leave | leave_wait | chain_reset;
 
   logic       res_valid, res_last;
   logic [2:0] res_cam;
   logic [3:0] res_col, res_row;
   logic [17:0] res_word;                  // {conf, y, x}
   logic       res_derot;
-  logic [5:0] res_leave;
+  logic [5:0] res_gone;
 
   logic       mid_valid, mid_last;
   logic [2:0] mid_cam;
@@ -79,7 +96,7 @@ module ofs_flow_buffer (
   logic [3:0] mid_col;
   logic [17:0] mid_word;
   logic       mid_derot;
-  logic [5:0] mid_leave;
+  logic [5:0] mid_gone;
 
   logic       wr_valid, wr_post;
   logic [2:0] wr_cam;
@@ -87,25 +104,25 @@ module ofs_flow_buffer (
   logic [9:0] wr_word;
   logic [17:0] wr_data;
   logic       wr_derot;
-  logic [5:0] wr_leave;
+  logic [5:0] wr_gone;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
-      res_leave <= '0;
+      res_gone  <= '0;
       mid_valid <= 1'b0;
-      mid_leave <= '0;
+      mid_gone  <= '0;
       wr_valid  <= 1'b0;
       wr_post   <= 1'b0;
-      wr_leave  <= '0;
+      wr_gone   <= '0;
     end else begin
       res_valid <= flow_valid;
-      res_leave <= cam_leave;
+      res_gone  <= gone;
       mid_valid <= res_valid;
-      mid_leave <= res_leave;
+      mid_gone  <= res_gone;
       wr_valid  <= mid_valid;
-      wr_post   <= mid_valid && mid_last && !mid_leave[mid_cam];
-      wr_leave  <= mid_leave;
+      wr_post   <= mid_valid && mid_last && !mid_gone[mid_cam] && run;
+      wr_gone   <= mid_gone;
     end
     res_last <= flow_last;
     res_cam  <= flow_cam;
@@ -128,6 +145,36 @@ module ofs_flow_buffer (
     wr_derot  <= mid_derot;
   end
 
+  // WAVE AGE
+  // A wave starts with the first post into a set. young is set for H = LINE_TOTAL x FRAME_LINES
+  // cycles after it, counted in lines of LINE_TOTAL cycles. The line count starts at 3 so that
+  // the last line ends in the cycle before H, and young falls exactly at H.
+  logic        wave;
+  logic        young;
+  logic        clearing;                   // RUN low in the previous cycle
+  logic [10:0] line_count;
+  logic        line_end;
+  logic [9:0]  lines;
+
+  always_ff @(posedge clk) begin
+    if (rst || wave || line_end) line_count <= 11'd3;
+    else                         line_count <= line_count + 11'd1;
+    line_end <= !rst && !wave && line_count == line_total;
+
+    if (wave)          lines <= 10'd1;
+    else if (line_end) lines <= lines + 10'd1;
+
+    if (rst) begin
+      young    <= 1'b0;
+      clearing <= 1'b1;
+    end else begin
+      clearing <= !run;
+      if (clearing)                              young <= 1'b0;
+      else if (wave)                             young <= 1'b1;
+      else if (line_end && lines == frame_lines) young <= 1'b0;
+    end
+  end
+
   // SET STATE
 
   // Camera k fills set O while ahead[k] is 0 and set O+1 while it is 1. A
@@ -140,11 +187,15 @@ module ofs_flow_buffer (
   logic [5:0] present [4];
   logic [7:0] seq     [4];
 
-  logic       post;
+  logic       post;                        // post taken, early posts excluded
+  logic       mark;                        // post of a joined camera, present in its set
+  logic       early;                       // post of a camera in O + 1 while O stays open
   logic [5:0] behind;                      // joined and still in O, registered
-  logic       any_joined;                  // registered
+  logic       any_joined;                  // registered, 0 from the cycle after RUN falls
+  logic       any_ahead;                   // a joined camera in O + 1 that does not leave, registered
+  logic       ahead_before;
+  logic       join_ahead;
   logic       close_set;
-  logic       safety;
   logic       advance;
   logic       open_empty;                  // present[bank_open] is 0, registered
   logic       publish;
@@ -159,16 +210,14 @@ module ofs_flow_buffer (
   // Camera wr_cam's part of the set state, registered a cycle early from mid_cam
   logic       wr_joined;                   // joined[wr_cam]
   logic       wr_joined_ahead;             // joined and in O + 1
-  logic       write_now;                   // joined and not leaving, with wr_valid
+  logic       write_now;                   // joined and not gone, with wr_valid
   logic [1:0] write_bank;                  // bank of its set
   logic       mid_joined_n, mid_ahead_n;
   logic [1:0] write_bank_n;
 
   always @(*) begin
-    post      = wr_post;
-    close_set = any_joined && behind == 6'd0;
-    safety    = post && wr_joined_ahead && !close_set;
-    advance   = close_set || safety;
+    close_set = behind == 6'd0 && (any_joined || !open_empty);
+    advance   = close_set;
 
     // A set that closes with no camera present is dropped, and its bank opens the next set
     publish    = advance && !open_empty;
@@ -179,16 +228,25 @@ module ofs_flow_buffer (
         bank_free = 2'(b);
     bank_take = open_empty ? bank_open : bank_free;
 
-    // Safety close drops every camera still in O
-    joined_n      = safety ? (joined & ahead) : joined;
+    // Posts are taken against the state after a close in the same clock
+    ahead_before = any_ahead && !advance;
+    early        = wr_post && wr_joined_ahead && !advance;
+    post         = wr_post && !early;
+    mark         = post && wr_joined;
+    join_now     = post && !wr_joined;
+    join_ahead   = ahead_before || !young;
+    wave         = post && !ahead_before && (wr_joined || !young);
+
+    joined_n      = joined;
     ahead_n       = advance ? 6'd0 : ahead;
     bank_newest_n = publish ? bank_open : bank_newest;
-    join_now      = post && !wr_joined;
     if (post) begin
       joined_n = joined_n | wr_onehot;
-      ahead_n  = ahead_n | wr_onehot;
+      ahead_n  = (wr_joined || join_ahead) ? (ahead_n | wr_onehot) : (ahead_n & ~wr_onehot);
     end
-    joined_n = joined_n & ~wr_leave;
+    if (early)
+      joined_n = joined_n & ~wr_onehot;
+    joined_n = joined_n & ~wr_gone;
 
     // The camera's bits are selected from the next state by mid_cam, which is wr_cam in the
     // next cycle. Selecting them by wr_cam would put a 6:1 select between the set state and the
@@ -207,6 +265,7 @@ module ofs_flow_buffer (
       ahead       <= '0;
       behind      <= '0;
       any_joined  <= 1'b0;
+      any_ahead   <= 1'b0;
       wr_joined   <= 1'b0;
       wr_joined_ahead <= 1'b0;
       write_now   <= 1'b0;
@@ -232,11 +291,12 @@ module ofs_flow_buffer (
       joined      <= joined_n;
       ahead       <= ahead_n;
       behind      <= joined_n & ~ahead_n;
-      any_joined  <= joined_n != 6'd0;
+      any_joined  <= joined_n != 6'd0 && run;
+      any_ahead   <= (joined_n & ahead_n & ~mid_gone) != 6'd0;
       bank_newest <= bank_newest_n;
       wr_joined   <= mid_joined_n;
       wr_joined_ahead <= mid_joined_n && mid_ahead_n;
-      write_now   <= mid_valid && mid_joined_n && !mid_leave[mid_cam];
+      write_now   <= mid_valid && mid_joined_n && !mid_gone[mid_cam];
       write_bank  <= write_bank_n;
 
       if (advance) begin
@@ -250,12 +310,16 @@ module ofs_flow_buffer (
 
       // A post that meets a close comes from a camera in O + 1, so it goes to the new O, and
       // any other post goes to O. Either way it is the bank of the camera's set.
-      if (post && wr_joined)
+      if (mark)
         present[write_bank] <= present[write_bank] | wr_onehot;
 
+      // While RUN is 0 the open sets lose their posts. Set O + 1 never holds one.
+      if (clearing)
+        present[bank_open] <= '0;
+
       // Only the emptiness of the open set is kept, to keep the present masks off the bank choice.
-      // A post that is not a join always marks a camera.
-      open_empty <= !(post && wr_joined) && (advance ? present[bank_next] == 6'd0 : open_empty);
+      // The next set never holds a post, so a close always leaves the new O empty but for a mark.
+      open_empty <= !run || (!mark && (advance || open_empty));
 
       // The latched bank is held until CS_N rises, otherwise it follows newest. A new set is
       // followed only once its records and set time are written, so a read that latches
@@ -271,7 +335,7 @@ module ofs_flow_buffer (
 
   assign set_seq     = seq[bank_newest];
   assign set_present = present[bank_newest];
-  assign rec_post    = post && wr_joined;
+  assign rec_post    = mark;
   assign rec_cam     = wr_cam;
   assign rec_derot   = wr_derot;
   assign rec_bank    = write_bank;
@@ -302,15 +366,20 @@ module ofs_flow_buffer (
   end
 
 `ifndef SYNTHESIS
-  // Simulation checks of the premise of no_rw_check above and of the early copies of wr_cam's state
+  // Simulation checks of the premise of no_rw_check above, of the early copies of wr_cam's state
+  // and of the present masks that the close does not read
   always_ff @(posedge clk) begin
     if (!rst && write_now && bank_read == write_bank)
       $error("ofs_flow_buffer: bank %0d read and written in one cycle", write_bank);
-    if (!rst && write_now != (wr_valid && joined[wr_cam] && !wr_leave[wr_cam]))
+    if (!rst && write_now != (wr_valid && joined[wr_cam] && !wr_gone[wr_cam]))
       $error("ofs_flow_buffer: early write enable differs from the set state");
     if (!rst && wr_valid && {wr_joined, wr_joined_ahead, write_bank} !=
         {joined[wr_cam], joined[wr_cam] && ahead[wr_cam], ahead[wr_cam] ? bank_next : bank_open})
       $error("ofs_flow_buffer: early state of camera %0d differs from the set state", wr_cam);
+    if (!rst && present[bank_next] != 6'd0)
+      $error("ofs_flow_buffer: set O + 1 holds a post while O is open");
+    if (!rst && !clearing && open_empty != (present[bank_open] == 6'd0))
+      $error("ofs_flow_buffer: open_empty differs from the present mask of O");
   end
 `endif
 

@@ -498,6 +498,7 @@ module ofs_top #(
     .flow_conf     (flow_conf),
     .flow_derot    (flow_derot),
     .cam_leave     (cam_leave),
+    .chain_reset   (chain_reset),
     .cam_sof       (cam_sof),
     .commit_applied(commit_applied),
     .cam_joined    (cam_joined),

@@ -10,7 +10,7 @@ module ofs_flow_buffer_props (
   input logic [2:0] mid_cam,
   input logic       wr_valid,
   input logic [2:0] wr_cam,
-  input logic [5:0] wr_leave,
+  input logic [5:0] wr_gone,
   input logic [5:0] joined,
   input logic [5:0] ahead,
   input logic [1:0] bank_open,
@@ -21,8 +21,14 @@ module ofs_flow_buffer_props (
   input logic       wr_joined_ahead,
   input logic       write_now,
   input logic [1:0] write_bank,
-  input logic       post,
+  input logic       rec_post,
   input logic       publish,
+  input logic       clearing,
+  input logic       wr_post,
+  input logic       any_joined,
+  input logic       any_ahead,
+  input logic [5:0] behind,
+  input logic       open_empty,
   input logic       set_ready,
   input logic       latch_hold
 );
@@ -40,7 +46,7 @@ module ofs_flow_buffer_props (
 
   // INPUT CONTRACT
   // A result carries one of the six cameras (Host interface, Host unit ports, flow_cam). Every
-  // other input is free, cam_leave and the bus strobes included.
+  // other input is free, cam_leave, chain_reset, run, the geometry and the bus strobes included.
   always @(*) begin
     if (flow_valid) assume (flow_cam < 3'd6);
   end
@@ -51,7 +57,7 @@ module ofs_flow_buffer_props (
       if (write_now) read_not_written: assert (bank_read != write_bank);
 
       // EARLY COPIES
-      early_write_now: assert (write_now == (wr_valid && joined[wr_cam] && !wr_leave[wr_cam]));
+      early_write_now: assert (write_now == (wr_valid && joined[wr_cam] && !wr_gone[wr_cam]));
       if (wr_valid) begin
         early_joined:       assert (wr_joined == joined[wr_cam]);
         early_joined_ahead: assert (wr_joined_ahead == (joined[wr_cam] && ahead[wr_cam]));
@@ -73,7 +79,7 @@ module ofs_flow_buffer_props (
     if (rst) begin
       pending <= 4'd0;
     end else begin
-      pending <= (pending & ~done) | (post && wr_joined ? 4'd1 << write_bank : 4'd0) |
+      pending <= (pending & ~done) | (rec_post ? 4'd1 << write_bank : 4'd0) |
                  (publish ? 4'd1 << bank_open : 4'd0);
     end
   end
@@ -97,7 +103,11 @@ module ofs_flow_buffer_props (
       if (res_valid) res_camera: assert (res_cam < 3'd6);
       if (mid_valid) mid_camera: assert (mid_cam < 3'd6);
       if (wr_valid)  wr_camera:  assert (wr_cam < 3'd6);
-      if (post)      post_valid: assert (wr_valid);
+      if (wr_post)   post_valid: assert (wr_valid);
+      if (clearing)  clear_quiet: assert (!wr_post && open_empty);
+      behind_copy:     assert (behind == (joined & ~ahead));
+      any_joined_copy: assert (any_joined == (joined != 6'd0 && !clearing));
+      any_ahead_copy:  assert (any_ahead == ((joined & ahead & ~wr_gone) != 6'd0));
     end
   end
 

@@ -110,6 +110,29 @@ module tb_ofs_host;
   logic [5:0]   xfer_end = '0, xfer_nack = '0, acc_end = '0, acc_nack = '0, acc_aborted = '0;
   logic [15:0]  acc_result = '0;
 
+  // Chain resets as the top level forms them: RUN clear, STOP, and a recovery that follows every
+  // cam_leave, here 100 cycles long unless a test holds it
+  logic [5:0]   chain_reset;
+  logic [5:0]   chain_held = '0;
+  bit           auto_recovery = 1;
+  int           recovery_left [6];
+
+  initial foreach (recovery_left[k]) recovery_left[k] = 0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 6; k++) begin
+      if (cam_leave[k])              recovery_left[k] = 100;
+      else if (recovery_left[k] > 0) recovery_left[k]--;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) chain_reset <= '1;
+    else
+      for (int k = 0; k < 6; k++)
+        chain_reset[k] <= !run || stop[k] || chain_held[k] || (auto_recovery && (cam_leave[k] || recovery_left[k] > 0));
+  end
+
   // Short poll time-outs, 200 us for an erase and 50 us for a program
   ofs_host #(.FLASH_ERASE_LIMIT(20000), .FLASH_PROGRAM_LIMIT(5000)) dut (.*);
 
@@ -522,16 +545,20 @@ module tb_ofs_host;
 
   // REFERENCE MODEL OF THE FRAME SETS
 
-  int  m_o;
-  bit  m_joined [6];
-  int  m_set    [6];
-  bit  m_present [256][6];               // by sequence number
-  int  m_frame   [256][6];
-  bit  m_done    [256];
-  int  m_closed [$];                      // sequence numbers in close order
-  int  m_published [$];                   // closes with a camera present
-  bit  m_dropped [256];
-  int  max_open;
+  int     m_o;
+  bit     m_joined [6];
+  int     m_set    [6];
+  bit     m_present [256][6];             // by sequence number
+  int     m_frame   [256][6];
+  bit     m_done    [256];
+  int     m_closed [$];                   // sequence numbers in close order
+  int     m_published [$];                // closes with a camera present
+  bit     m_dropped [256];
+  int     max_open;
+  longint m_wave;                         // cycle of the last wave start
+  bit     m_wave_valid;
+  longint m_half = 20000;                 // LINE_TOTAL x FRAME_LINES written by flow_setup
+  int     m_early;
 
   task automatic model_close();
     bit empty;
@@ -550,6 +577,8 @@ module tb_ofs_host;
   task automatic model_reset();
     m_o = 0;
     max_open = 0;
+    m_wave_valid = 0;
+    m_early = 0;
     for (int k = 0; k < 6; k++) begin
       m_joined[k] = 0;
       m_set[k] = 0;
@@ -563,31 +592,50 @@ module tb_ofs_host;
     m_published.delete();
   endtask
 
+  // O closes when no joined camera is in it, and a camera is joined or O holds a post
   task automatic model_close_check();
-    bit any, all;
+    bit any, behind, posted;
     any = 0;
-    all = 1;
-    for (int k = 0; k < 6; k++) if (m_joined[k]) begin
-      any = 1;
-      if (m_set[k] == m_o) all = 0;
+    behind = 0;
+    posted = 0;
+    for (int k = 0; k < 6; k++) begin
+      if (m_joined[k]) any = 1;
+      if (m_joined[k] && m_set[k] == m_o) behind = 1;
+      if (m_present[m_o & 255][k]) posted = 1;
     end
-    if (any && all) model_close();
+    if (!behind && (any || posted)) model_close();
   endtask
 
   task automatic model_post(input int k, input int frame);
     int open;
+    bit ahead_before, young;
     model_close_check();
+    ahead_before = 0;
+    for (int j = 0; j < 6; j++) if (m_joined[j] && m_set[j] == m_o + 1) ahead_before = 1;
+    young = m_wave_valid && longint'(cycle) - m_wave < m_half;
     if (m_joined[k] && m_set[k] == m_o + 1) begin
-      for (int j = 0; j < 6; j++) if (m_joined[j] && m_set[j] == m_o) m_joined[j] = 0;
-      model_close();
-    end
-    if (m_joined[k]) begin
+      // Early post: dropped, and the camera alone leaves
+      m_joined[k] = 0;
+      m_early++;
+    end else if (m_joined[k]) begin
       m_present[m_set[k] & 255][k] = 1;
       m_frame[m_set[k] & 255][k] = frame;
       m_set[k]++;
+      if (!ahead_before) begin
+        m_wave = cycle;
+        m_wave_valid = 1;
+      end
     end else begin
       m_joined[k] = 1;
-      m_set[k] = m_o + 1;
+      if (ahead_before) begin
+        m_set[k] = m_o + 1;
+      end else if (young) begin
+        m_set[k] = m_o;
+      end else begin
+        m_set[k] = m_o + 1;
+        m_wave = cycle;
+        m_wave_valid = 1;
+      end
     end
     model_close_check();
     open = 0;
@@ -772,12 +820,19 @@ module tb_ofs_host;
 
   // FLOW BUFFER COVERAGE AND BANK INVARIANTS
 
-  int  n_close, n_safety, n_close_locked, n_post_close, n_back_to_back, n_leave_post, n_join, n_publish;
+  int  n_close, n_early, n_close_locked, n_post_close, n_back_to_back, n_leave_post, n_join, n_publish;
   int  bank_violations = 0;
   bit  post_prev = 0;
+  logic [5:0] leave_q1 = '0, leave_q2 = '0, leave_q3 = '0;   // cam_leave in step with the post
+
+  always @(posedge clk) begin
+    leave_q1 <= cam_leave;
+    leave_q2 <= leave_q1;
+    leave_q3 <= leave_q2;
+  end
 
   task automatic coverage_reset();
-    n_close = 0; n_safety = 0; n_close_locked = 0; n_post_close = 0;
+    n_close = 0; n_early = 0; n_close_locked = 0; n_post_close = 0;
     n_back_to_back = 0; n_leave_post = 0; n_join = 0; n_publish = 0;
   endtask
 
@@ -785,11 +840,11 @@ module tb_ofs_host;
     if (!rst) begin
       if (dut.flow.advance)                          n_close++;
       if (dut.flow.set_ready)                        n_publish++;
-      if (dut.flow.safety)                           n_safety++;
+      if (dut.flow.early)                            n_early++;
       if (dut.flow.advance && dut.flow.read_locked)  n_close_locked++;
       if (dut.flow.post && dut.flow.close_set)       n_post_close++;
       if (dut.flow.post && post_prev)                n_back_to_back++;
-      if (dut.flow.post && dut.flow.wr_leave != 0)   n_leave_post++;
+      if (dut.flow.post && leave_q3 != 0)            n_leave_post++;
       if (dut.flow.join_now)                         n_join++;
       // A result never lands in the newest or the latched bank
       if (dut.flow.write_now && (dut.flow.write_bank == dut.flow.bank_newest ||
@@ -803,6 +858,13 @@ module tb_ofs_host;
     end
   end
 
+  // LINE_TOTAL 200 and FRAME_LINES 100, so that H is half of the 40,000-cycle frame
+  task automatic write_half_frame();
+    tx_buf[3] = 8'd200; tx_buf[4] = 8'd0;
+    tx_buf[5] = 8'd100; tx_buf[6] = 8'd0;
+    reg_write(16'h0014, 4);
+  endtask
+
   task automatic flow_setup(input int c, input int r);
     rst = 1'b1;
     repeat (10) @(posedge clk);
@@ -813,6 +875,8 @@ module tb_ofs_host;
     reg_write1(16'h0002, 8'h00);            // RUN resets to 1
     reg_write1(16'h0018, c);
     reg_write1(16'h0019, r);
+    write_half_frame();
+    reg_write1(16'h0002, 8'h01);
     model_reset();
     result_queue.delete();
     last_seq_read = -1;
@@ -1340,8 +1404,9 @@ module tb_ofs_host;
     check_eq(record_bank_errors, 0, {name, ": no record, flag or set time written into the latched bank"});
     check(hold_max <= 40, $sformatf("%s: latch follows a new set %0d cycles after SET_READY", name, hold_max));
     check_eq(time_errors, 0, {name, ": time_us exact against the cycle count"});
-    $display("%s: %0d sets closed, %0d read, at most %0d open, %0d joins, %0d safety closes, %0d records, at most %0d cycles after the post, latch held %0d cycles after SET_READY",
-             name, n_close, sets_read, max_open, n_join, n_safety, records_written, record_latency_max, hold_max);
+    check_eq(n_early, m_early, {name, ": early posts match the model"});
+    $display("%s: %0d sets closed, %0d read, at most %0d open, %0d joins, %0d early posts, %0d records, at most %0d cycles after the post, latch held %0d cycles after SET_READY",
+             name, n_close, sets_read, max_open, n_join, n_early, records_written, record_latency_max, hold_max);
   endtask
 
   task automatic test_flow_phases();
@@ -1412,7 +1477,7 @@ module tb_ofs_host;
   task automatic test_flow_rejoin();
     group = "rejoin";
     flow_setup(3, 2);
-    for (int k = 0; k < 6; k++) first[k] = 1000 + k * 5000;
+    for (int k = 0; k < 6; k++) first[k] = 1000 + k * 4500;
     reader_on = 1;
     start_cameras();
     run_cycles(frame_cycles * 4);
@@ -1456,19 +1521,23 @@ module tb_ofs_host;
     for (int k = 0; k < 6; k++) check(cam_joined[k], $sformatf("cascade: camera %0d joined", k));
   endtask
 
-  // A camera that stalls without a fault is dropped by the safety rule
-  task automatic test_flow_safety();
-    group = "safety";
+  // A camera whose post moves ahead of the open set leaves alone and joins again
+  task automatic test_flow_early();
+    group = "early";
     flow_setup(3, 2);
-    for (int k = 0; k < 6; k++) first[k] = 1000 + k * 4000;
+    for (int k = 0; k < 6; k++) first[k] = 1000 + k * 3500;
     reader_on = 1;
     start_cameras();
     run_cycles(frame_cycles * 3);
-    next_post[3] += frame_cycles * 3 / 2;
+    // Camera 3 posts again before camera 5 closes the set it has posted into
+    wait (cycle == next_post[3]);
+    run_cycles(10);
+    next_post[3] -= frame_cycles * 7 / 8;
     run_cycles(frame_cycles * 6);
-    finish_flow("safety");
-    check(n_safety > 0, "safety: rule applied");
-    check(m_joined[3] && cam_joined[3], "safety: camera 3 joined again");
+    finish_flow("early");
+    check(n_early == 1, "early: one early post");
+    check(m_joined[3] && cam_joined[3], "early: camera 3 joined again");
+    for (int k = 0; k < 6; k++) if (k != 3) check(m_joined[k] && cam_joined[k], $sformatf("early: camera %0d stayed", k));
   endtask
 
   // HOLD
@@ -2191,23 +2260,166 @@ module tb_ofs_host;
     expect_reg(16'h0004, 8'h01, "empty: SET_READY");
     reg_write1(16'h0004, 8'h3F);
 
-    // Camera 2 leaves before it posts into set 2, then joins again: set 2 is dropped
+    // Camera 2 leaves before it posts into set 2. Set 2 holds no post and stays open, and the
+    // rejoin within H of the last wave takes set 2 again.
     camera_fail(2);
-    run_cycles(10);
+    run_cycles(120);
+    check_eq(dut.flow.set_open, 2, "empty: set 2 stays open without a camera");
     post_grid(2, 7);
-    check_eq(dut.flow.set_open, 3, "empty: set 2 closed at the rejoin");
-    expect_reg(16'h0006, 8'h01, "empty: SET_SEQ does not advance for a dropped set");
+    check_eq(dut.flow.set_open, 2, "empty: the rejoin within H joins set 2");
+    expect_reg(16'h0006, 8'h01, "empty: SET_SEQ stays 1");
     expect_reg(16'h0004, 8'h06, "empty: CAM_FAULT and CAM_BACK without SET_READY");
-    reg_read(16'h7FFC, 4 + 12 * cols * rows);
-    check(rx_buf[4] == 1 && rx_buf[5] == 8'h04 && rx_buf[8 + 2 * 2 * cols * rows] == 8'd6,
-          "empty: newest set still set 1 with its flow");
+    reg_write1(16'h0004, 8'h3F);
+    post_grid(2, 8);
+    expect_reg(16'h0006, 8'h02, "empty: SET_SEQ 2");
+    expect_reg(16'h0004, 8'h01, "empty: SET_READY for set 2");
     reg_write1(16'h0004, 8'h3F);
 
-    // Set 3 closes with camera 2 present
-    post_grid(2, 8);
-    expect_reg(16'h0006, 8'h03, "empty: SET_SEQ 3 after the dropped set 2");
-    expect_reg(16'h0004, 8'h01, "empty: SET_READY for set 3");
+    // A leave and a rejoin more than H after the wave: set 3 closes empty and is dropped
+    camera_fail(2);
+    run_cycles(m_half + 100);
+    post_grid(2, 9);
+    check_eq(dut.flow.set_open, 4, "empty: set 3 closed at the rejoin");
+    expect_reg(16'h0006, 8'h02, "empty: SET_SEQ does not advance for a dropped set");
+    expect_reg(16'h0004, 8'h06, "empty: CAM_FAULT and CAM_BACK without SET_READY after H");
+    reg_read(16'h7FFC, 4 + 12 * cols * rows);
+    check(rx_buf[4] == 2 && rx_buf[5] == 8'h04 && rx_buf[8 + 2 * 2 * cols * rows] == 8'd8,
+          "empty: newest set still set 2 with its flow");
+    reg_write1(16'h0004, 8'h3F);
+    post_grid(2, 10);
+    expect_reg(16'h0006, 8'h04, "empty: SET_SEQ 4 after the dropped set 3");
+    expect_reg(16'h0004, 8'h01, "empty: SET_READY for set 4");
     check_eq(bank_violations, 0, "empty: no write into the newest or latched bank");
+  endtask
+
+  // Six joining posts a few cycles apart, then each camera's next post
+  task automatic join_together(input int frame);
+    for (int k = 0; k < 6; k++) post_grid(k, frame);
+    for (int k = 0; k < 6; k++) post_grid(k, frame + 1);
+  endtask
+
+  // Cameras that start together share their sets
+  task automatic test_together();
+    group = "together";
+    flow_setup(3, 2);
+    staged.delete();
+    join_together(1);
+    expect_reg(16'h0006, 8'h01, "together: set 1 closed");
+    expect_reg(16'h0007, 8'h3F, "together: every camera in set 1");
+    check_eq(dut.flow.set_open, 2, "together: no set closed before the six posts");
+    check_eq(bank_violations, 0, "together: no write into the newest or latched bank");
+  endtask
+
+  // Results of a camera that are delivered after its leave, while its chain is in reset, are
+  // dropped, and the others' set closes with their last post
+  task automatic test_in_flight();
+    group = "in-flight";
+    flow_setup(3, 2);
+    staged.delete();
+    join_together(1);
+    reg_write1(16'h0004, 8'h3F);
+    for (int k = 0; k < 6; k++) if (k != 2) post_grid(k, 3);
+    @(negedge clk);
+    cam_leave[2] = 1'b1;
+    @(negedge clk);
+    cam_leave[2] = 1'b0;
+    run_cycles(28);
+    post_grid(2, 3);
+    check(!cam_joined[2], "in-flight: camera 2 stays out after its last result");
+    expect_reg(16'h0004, 8'h03, "in-flight: CAM_FAULT and SET_READY without CAM_BACK");
+    expect_reg(16'h0006, 8'h02, "in-flight: set 2 closed");
+    expect_reg(16'h0007, 8'h3B, "in-flight: set 2 without camera 2");
+    reg_write1(16'h0004, 8'h3F);
+
+    // A leave two cycles ahead of the chain reset, with the last result in the cycle after it
+    auto_recovery = 0;
+    emit_row(4, rows - 1, 4);
+    @(negedge clk);
+    cam_leave[4] = 1'b1;
+    result_queue.push_back(staged[staged.size() - 1]);
+    staged.delete();
+    @(negedge clk);
+    cam_leave[4] = 1'b0;
+    chain_held[4] = 1'b1;
+    run_cycles(100);
+    check(!cam_joined[4], "in-flight: camera 4 stays out after a result between its leave and its chain reset");
+    post_grid(4, 4);
+    check(!cam_joined[4], "in-flight: camera 4 out while its chain is held");
+    chain_held[4] = 1'b0;
+    auto_recovery = 1;
+    run_cycles(5);
+    for (int k = 0; k < 6; k++) if (k != 2 && k != 4) post_grid(k, 4);
+    expect_reg(16'h0004, 8'h03, "in-flight: second set without CAM_BACK");
+    expect_reg(16'h0007, 8'h2B, "in-flight: set 3 without cameras 2 and 4");
+    reg_write1(16'h0004, 8'h3F);
+
+    // Both join again at their next posts after the chain reset
+    run_cycles(100);
+    post_grid(2, 5);
+    post_grid(4, 5);
+    check(cam_joined[2] && cam_joined[4], "in-flight: cameras 2 and 4 joined again");
+    expect_reg(16'h0004, 8'h04, "in-flight: CAM_BACK at the rejoin");
+    check_eq(bank_violations, 0, "in-flight: no write into the newest or latched bank");
+  endtask
+
+  // When every joined camera leaves, the open set closes with the frames posted into it
+  task automatic test_all_leave();
+    group = "all-leave";
+    flow_setup(3, 2);
+    staged.delete();
+    join_together(1);
+    reg_write1(16'h0004, 8'h3F);
+    for (int k = 0; k < 3; k++) post_grid(k, 3);
+    @(negedge clk);
+    cam_leave = 6'h3F;
+    @(negedge clk);
+    cam_leave = '0;
+    run_cycles(10);
+    check_eq(cam_joined, 0, "all-leave: every camera left");
+    expect_reg(16'h0004, 8'h03, "all-leave: SET_READY with CAM_FAULT");
+    expect_reg(16'h0006, 8'h02, "all-leave: set 2 closed");
+    expect_reg(16'h0007, 8'h07, "all-leave: set 2 holds cameras 0 to 2");
+    check_eq(dut.flow.set_open, 3, "all-leave: set 3 open and empty");
+  endtask
+
+  // A RUN clear drops the open sets, and no flow of the old grid is marked present
+  task automatic test_run_clear();
+    int seq;
+    group = "run-clear";
+    flow_setup(3, 2);
+    staged.delete();
+    join_together(1);
+    reg_write1(16'h0004, 8'h3F);
+    for (int k = 0; k < 3; k++) post_grid(k, 3);
+    reg_write1(16'h0002, 8'h00);
+    run_cycles(10);
+    check_eq(cam_joined, 0, "run-clear: every camera leaves");
+    reg_write1(16'h0018, 8'd2);
+    reg_write1(16'h0019, 8'd1);
+    cols = 2;
+    rows = 1;
+    reg_write1(16'h0002, 8'h01);
+    run_cycles(10);
+    expect_reg(16'h0004, 8'h00, "run-clear: no event from the dropped sets");
+    expect_reg(16'h0006, 8'h01, "run-clear: SET_SEQ keeps the newest set");
+
+    // The cameras join afresh, cameras 3 to 5 first
+    for (int k = 3; k < 6; k++) post_grid(k, 10);
+    for (int k = 0; k < 3; k++) post_grid(k, 10);
+    expect_reg(16'h0004, 8'h04, "run-clear: CAM_BACK without SET_READY");
+    reg_write1(16'h0004, 8'h3F);
+    for (int k = 0; k < 6; k++) post_grid(k, 11);
+    expect_reg(16'h0004, 8'h01, "run-clear: SET_READY");
+    reg_read(16'h7FFC, 4 + 12 * cols * rows);
+    seq = rx_buf[4];
+    check_eq(seq, 3, "run-clear: set 3 after the dropped set 2");
+    check_eq(rx_buf[5], 8'h3F, "run-clear: every camera present");
+    for (int k = 0; k < 6; k++)
+      for (int i = 0; i < cols * rows; i++) begin
+        check_eq(rx_buf[8 + k * 2 * cols * rows + 2 * i], 8'd11, $sformatf("run-clear: camera %0d patch %0d frame", k, i));
+        check_eq(rx_buf[9 + k * 2 * cols * rows + 2 * i], {3'(k), 5'(i)}, $sformatf("run-clear: camera %0d patch %0d tag", k, i));
+      end
+    check_eq(bank_violations, 0, "run-clear: no write into the newest or latched bank");
   endtask
 
   // READ LATCH FOR EVERY START ADDRESS
@@ -2761,14 +2973,11 @@ module tb_ofs_host;
     group = "time-race";
     flow_setup(3, 2);
 
-    // Cameras 1 and 4 join and close a few sets. Camera 4 joins a set after camera 1 and stays
-    // one set ahead, so camera 1 posts once alone to bring both into the same set.
-    for (int frame = 0; frame < 3; frame++) begin
+    // Cameras 1 and 4 join together and close a few sets
+    for (int frame = 0; frame < 4; frame++) begin
       queue_pair(1, 4, frame);
       run_cycles(300);
     end
-    post_grid(1, 3);
-    run_cycles(300);
 
     // Cycles from the queued results to SET_READY
     wait_since(since_release + 1);
@@ -2994,8 +3203,12 @@ module tb_ofs_host;
     if (only == "" || only == "slow-read")  test_flow_slow_read();
     if (only == "" || only == "rejoin")     test_flow_rejoin();
     if (only == "" || only == "cascade")    test_flow_cascade();
-    if (only == "" || only == "safety")     test_flow_safety();
+    if (only == "" || only == "early")      test_flow_early();
     if (only == "" || only == "empty")      test_empty_set();
+    if (only == "" || only == "together")   test_together();
+    if (only == "" || only == "in-flight")  test_in_flight();
+    if (only == "" || only == "all-leave")  test_all_leave();
+    if (only == "" || only == "run-clear")  test_run_clear();
     if (only == "" || only == "latch")      test_latch_low_start();
     if (only == "" || only == "flash")      test_flash();
     if (only == "" || only == "hold")       test_hold();
