@@ -85,7 +85,10 @@ may copy it after a loss that follows the post.
 
 A frame cut by a chain reset has no record. If a reset falls after a frame's last record is
 queued but before it is accepted, the patch queue is cleared, that frame gets no post, and the
-held record stays that of the frame before.
+held record stays that of the frame before. If the solver has already accepted the last record,
+the held record is that frame's, but the host drops the frame's post, because its camera left
+at the fault (Host interface, Frame sets). The record is therefore not copied, and the next
+post after the recovery is a joining post that copies none either.
 
 Interval
 --------

@@ -120,6 +120,8 @@ flow_col, flow_row   4, 4  in    patch column and row
 flow_last            1     in    last patch of the camera's grid
 flow_x, flow_y       8, 8  in    flow, two's complement, 0x80 is the invalid code
 cam_leave            6     in    one-cycle pulse, camera k has faulted
+chain_reset          6     in    level, chain k is held in reset (``~run | stop[k] | chain_hold[k]``, registered
+                                 in ``ofs_top``)
 cam_sof              6     in    one-cycle pulse at the frame start of camera k
 commit_applied       6     out   one-cycle pulse, settings of camera k were copied to the active set
 cam_joined           6     out   level, camera k belongs to the frame sets
@@ -416,8 +418,9 @@ Address  Name         Access Reset   Fields and effect
 ======== ============ ====== ======= =========================================================================
 0x0000   ID           RO     0x5A
 0x0001   VERSION      RO     0x04    0x03 in release 2.0, 0x02 in release 1.0
-0x0002   CONTROL      RW     0x01    bit 0 RUN, chains enabled. Bit 6 MEM_RESET and bit 7 PROC_RESET, writing
-                                     1 sends a one-cycle request to the reset unit. Bits 6 and 7 read 0
+0x0002   CONTROL      RW     0x01    bit 0 RUN, chains enabled. Clearing RUN drops the open frame sets.
+                                     Bit 6 MEM_RESET and bit 7 PROC_RESET, writing 1 sends a one-cycle
+                                     request to the reset unit. Bits 6 and 7 read 0
 0x0004   IRQ_STATUS   W1C    0x00    bit 0 SET_READY, bit 1 CAM_FAULT, bit 2 CAM_BACK, bit 3 REFUSED,
                                      bit 4 FLASH_DONE, bit 5 MEM_ERROR, bit 6 IMU_FAULT, bit 7 IMU_BACK.
                                      Writing 1 clears a bit
@@ -944,22 +947,39 @@ Frame sets
 
 Each camera posts its grid once per frame, with the result that carries ``flow_last``. Cameras
 run at independent phases, so the unit keeps per camera a joined flag and the set it is
-filling, and numbers sets mod 256. The oldest set still open is O.
+filling, and numbers sets mod 256. The oldest set still open is O. A joined camera is either in
+O (behind) or in O + 1 (ahead). A wave starts with the first post into a set, and the unit
+keeps the age of the last wave against H = LINE_TOTAL × FRAME_LINES clk_proc cycles, half a
+frame period. The age is counted in lines of LINE_TOTAL cycles and saturates at FRAME_LINES.
 
-- A result of camera k is written to the bank of camera k's set, or dropped if k is not joined.
-- A post of a joined camera marks it present in its set and moves it to the next set.
-- A post of a camera that is not joined (first frame after reset or after a fault) joins it
-  with the set O + 1. Its results of that frame are dropped, and O does not wait for it.
-- A ``cam_leave`` pulse removes the camera from the sets at once.
-- Set O closes when at least one camera is joined and every joined camera has moved past O.
-  The set becomes the newest, SET_SEQ and SET_PRESENT follow it, SET_READY is raised and O
-  advances. At most one set closes per clock.
+- A result of a joined camera is written to the bank of its set. A result of a camera that is
+  not joined, or that is gone (below), is dropped.
+- A post of a camera that is behind marks it present in O and makes it ahead. If no joined
+  camera was ahead, the post starts a wave.
+- A post of a camera that is not joined (first frame after reset, a recovery or an early post)
+  joins it, and its flow of that frame is dropped. It joins O + 1 if a joined camera is ahead,
+  O if the last wave started less than H ago, and otherwise O + 1, starting a wave. Cameras whose
+  first posts fall within H of each other are therefore in one set, whatever their order.
+- A ``cam_leave`` pulse removes the camera at once, and the camera is gone until its
+  ``chain_reset`` has been high and falls again. Every result and post of a gone camera is
+  dropped, including those that the solver delivers after the leave. A camera whose chain is
+  held in reset (STOP, RUN clear) is gone too and leaves the sets.
+- A post of a camera that is ahead while O stays open is dropped, and that camera alone leaves
+  without a fault. It joins again at its next post. The cameras in O are untouched.
+- Set O closes when no joined camera is behind, and a camera is joined or O holds a post. The
+  set becomes the newest, SET_SEQ and SET_PRESENT follow it, SET_READY is raised and O
+  advances. At most one set closes per clock, in the clock after its last camera posts or
+  leaves. A set whose cameras all leave closes at once with the frames posted into it.
 - A set that closes with no camera present is dropped. O advances, but the set does not become
   the newest, SET_SEQ and SET_PRESENT keep their values and SET_READY is not raised. Its bank
   opens the next set. The host therefore sees a gap in SET_SEQ after a dropped set.
-- If a joined camera that is already in O + 1 posts while O is open, O is closed first and
-  every joined camera still in O leaves, to rejoin with its next post. No camera is ever more
-  than one set ahead of O, so at most two sets are open.
+- While RUN is 0 no post is taken and no set closes. The present mask of O is cleared and the
+  wave age saturates, so the open sets are dropped without SET_READY. The newest set stays
+  readable, and numbering continues when RUN is set again.
+
+No joined camera is ever more than one set ahead of O, so at most two sets are open. Set O + 1
+never holds a post while O is open, because a camera in O + 1 posts into it only in the clock
+in which O closes.
 
 We use four banks, for the latched set, the newest set, O and O + 1. When O closes, the bank
 for the new O + 1 is one that holds none of the other three, so neither the set being read nor
@@ -979,11 +999,15 @@ assumptions:
 - A result with ``flow_valid`` names a camera from 0 to 5. Without this, a result of camera 6
   or 7 reads the joined and ahead flags out of range and the copies can differ.
 
-Every other input is free, so the proof covers any order of posts, ``cam_leave`` pulses and host
-reads. The induction adds invariants of its own. O and O + 1 are different banks, neither the
-newest nor the read bank is one of them, and a valid result in the pipeline carries a camera
-below 6. The same target runs a copy of the flow buffer whose free bank may be the latched one,
-and it passes only when that copy gives a counterexample.
+Every other input is free, so the proof covers any order of posts, ``cam_leave`` pulses, chain
+resets, RUN changes and host reads. The induction adds invariants of its own. O and O + 1 are
+different banks, neither the newest nor the read bank is one of them, a valid result in the
+pipeline carries a camera below 6, the registered behind, joined and ahead summaries equal the
+masks they are formed from, and no post is taken while the unit clears after RUN falls. The
+present masks are outside the proof. Simulation checks in ``ofs_flow_buffer`` assert in every
+cycle that O + 1 holds no post and that the registered emptiness of O matches its mask. The
+same target runs a copy of the flow buffer whose free bank may be the latched one, and it
+passes only when that copy gives a counterexample.
 
 The records, SET_TIME, EXPOSED and DEROTATED are held in ``ofs_records``. A post of a joined
 camera queues {camera, bank of its set, DEROTATED}, and a joining post queues nothing, because
@@ -1006,10 +1030,12 @@ latched bank and CS_TIME, which is written within a few cycles of its capture, t
 a read can reach it, and the settings are written after their own SPI byte, never in a cycle of
 a read of the same byte.
 
-After reset SET_SEQ and SET_PRESENT read 0 and the latched bank reads as absent. Set 0
-closes as soon as the first camera joins and is dropped, because no camera is present in it, so
-the first set the host is told of is set 1. A set closes empty again when every joined camera
-leaves and one joins afresh.
+After reset SET_SEQ and SET_PRESENT read 0 and the latched bank reads as absent, and the wave
+age is saturated. The first camera to post joins set 1 and starts a wave, set 0 closes at once
+with no camera present and is dropped, and the cameras that post within H after it join set 1
+as well. The first set the host is told of is set 1. In the same way the first set after a RUN
+clear, and after a loss of every camera followed by a join more than H after the last wave,
+closes empty and is dropped.
 
 Interrupt
 ---------
@@ -1021,7 +1047,8 @@ Bit          Set by
 ============ ==================================================================================
 SET_READY    a set closes
 CAM_FAULT    a ``cam_leave`` pulse of any camera
-CAM_BACK     a camera joins the frame sets, including the first join after reset
+CAM_BACK     a camera joins the frame sets, at its first post after reset, a RUN clear, a STOP, a
+             recovery or an early post
 REFUSED      a refused write, commit or sensor request, or a flash command or write that the engine refuses
 FLASH_DONE   a flash command ends, time-outs included
 MEM_ERROR    a ``mem_error`` pulse
@@ -1061,13 +1088,16 @@ clk_proc       PROC_RESET, or the device  All registers return to their reset va
                                           at once with both lines released.
 clk_mem        MEM_RESET, or init         No effect on the host unit, the 2.1 state included. MEM_STATUS shows
                                           the controllers not ready and the chains mark their frames invalid.
-camera k       health sequencer or        The camera leaves the sets by ``cam_leave`` and rejoins with its first
-               CAM_RESTART                post after recovery. Its settings are kept, the last accepted
+camera k       health sequencer or        The camera leaves the sets by ``cam_leave``, its results are dropped
+               CAM_RESTART                while its chain is in reset, and it rejoins with its first post after
+                                          recovery. Its settings are kept, the last accepted
                                           exposure and gain included. Its requests end as in Sensor requests,
                                           its count of marked frames clears, and its chain restarts the
                                           record's counts and INTERVAL but keeps the held record.
-chain k        STOP or RUN clear          The chain restarts the record's counts and INTERVAL. Requests
-                                          already accepted run on.
+chain k        STOP or RUN clear          The camera leaves the frame sets without CAM_FAULT and rejoins with
+                                          its first post after the chain is released. A RUN clear also drops
+                                          the open sets. The chain restarts the record's counts and INTERVAL.
+                                          Requests already accepted run on.
 spi_sck        CS_N high                  Bit counter and shift register only. A byte cut part way is dropped,
                                           so a 2-byte register whose high byte is cut keeps its value.
 ============== ========================== ========================================================================
@@ -1129,8 +1159,22 @@ Two cameras posting in the same cycle            Cannot occur at the port, becau
                                                  result per clock. Results that meet in the solver arrive in
                                                  consecutive clocks and are handled in that order.
 Post in the clock in which O closes              The close is done first and the post counts against the new O.
+                                                 A joining post then finds no camera ahead and joins by the
+                                                 wave age alone.
 Fault of camera j in the clock camera k posts    Both take effect. If j = k the fault wins and the post is
                                                  dropped.
+Result or post of camera k after its fault       Dropped until k's chain has left reset again, also when the
+                                                 solver delivers it after the chain reset began. The frame
+                                                 posts nothing and its record is not copied.
+Fault of camera j in the clock camera k joins    The join counts j as gone, so it is not taken as a camera
+                                                 ahead.
+Every joined camera faults while O holds posts   O closes in the next clock with the posts it holds, and
+                                                 SET_READY is raised.
+Post of a camera already in O + 1 while O is     The post is dropped and that camera alone leaves, without
+open                                             CAM_FAULT. It joins again at its next post, with CAM_BACK.
+RUN cleared while sets are open                  The open sets are dropped without SET_READY, every camera
+                                                 leaves and the newest set stays readable. No set holds flow
+                                                 of the grid of before the clear.
 Flash command while the engine is busy           Refused and flagged as REFUSED. The running command continues.
 Flow read while a flash command runs             Served as usual. The engine has its own port into the page
                                                  buffer and shares no path with the flow banks.

@@ -141,47 +141,60 @@ Frame sets
 ----------
 
 Cameras run at arbitrary frame phase, because each one restarts its own timing after a recovery.
-Each camera therefore keeps its own set index and joins the frame set in one of two ways.
+Each camera therefore keeps its own set index, and a camera that is joined is either in the
+oldest open set O or in the set after it. The first post into a set starts a wave, and the age
+of the last wave is measured against half a frame period, H = LINE_TOTAL × FRAME_LINES clk_proc
+cycles.
 
 - A camera that is joined writes each result into the bank of its set. When the solver writes the
   camera's last patch result of the frame, the camera posts: its present bit in that set is set and
-  its set index advances.
-- A camera that is not joined (after power-up, a fault or a restart) has its results dropped. At the
-  post of its first frame it joins the set after the oldest open one, so the oldest open set never
-  waits for it.
+  it moves on to the next set.
+- A camera that is not joined (after power-up, a recovery, a stop, a RUN clear or an early post)
+  has its results dropped. At its first post it joins the set after O if a joined camera has
+  already posted into O, O itself if the last wave started less than H ago, and otherwise the set
+  after O, starting a wave. Cameras whose first posts fall within H of each other are in one set,
+  whatever their order, and a camera that comes back joins the set whose posts are nearest to its
+  own.
+- A camera leaves at its fault. From then on its results and posts are dropped until its chain
+  has left reset again, so a frame cut by the fault posts nothing, even when the solver still
+  delivers its last result.
+- If a joined camera posts into the set after O while O is still open, that post is dropped and
+  that camera alone leaves, to join again at its next post. This takes a camera whose post has
+  moved ahead, for example by a settings commit, and only that camera loses frames.
 
-The oldest open set closes when every joined camera has posted into it or joined later. It then
-becomes the newest complete set, SET_SEQ advances, and SET_READY raises the interrupt. A set
-that closes with no camera present, as set 0 does when the first camera joins after power-up,
-is dropped: it does not become the newest set, SET_SEQ keeps its value and no interrupt is
-raised. If a joined
-camera would post while the set two behind it is still open, that set is closed first and every
-camera that has not posted into it leaves and rejoins at its next post. With the join rule this
-happens only if the posting times of one set spread over more than a frame period, which ordinary
-operation never produces.
+O closes when no joined camera is still to post into it, and a camera is joined or O holds a
+post. It then becomes the newest complete set, SET_SEQ advances, and SET_READY raises the
+interrupt. A set whose cameras all leave therefore closes at once with the frames posted into
+it. A set that closes with no camera present is dropped: it does not become the newest set,
+SET_SEQ keeps its value and no interrupt is raised.
 
-At power-up no camera is joined. The first camera to post joins set 1, so set 0 closes empty at
-that moment and its SET_READY carries no camera (SET_PRESENT reads 0). The host can skip a set
-whose present mask is zero.
+At power-up the wave age is saturated. The first camera to post joins set 1 and starts a wave,
+set 0 closes empty and is dropped, and the other cameras join set 1 at their first posts. When
+RUN is cleared every chain is reset and every camera leaves. The open sets are dropped without
+an interrupt, the newest set stays readable and the wave age saturates. When RUN is set again
+the cameras join afresh as at power-up and the numbering continues. Geometry and grid are
+written only while RUN is 0, so a set never holds flow of another grid.
 
 The flow buffer has four banks: the bank that the host is reading, the newest complete set, the
 oldest open set and the set after it. A bank is released when CS_N rises after the read. Bytes of a
 camera that is absent from a set read 0x80.
 
 We worked the repeated-recovery case through these rules. All cameras post together every 19.9 ms.
-Camera 5 fails and comes back 0.2 ms before the others post set N. It joins N+1 and posts N+1 about
-19.1 ms later, 0.8 ms before the others post N+1, so N+1 closes when the last of the others posts.
-If camera 4 then comes back 0.2 ms before camera 5 posts, it joins the set after the oldest open one
-in the same way. The spread of posting times within one set stays below one frame period, so never
-more than two sets are open and four banks are enough.
+Camera 5 fails and comes back 0.2 ms before the others post set N. No camera has posted into N
+and the last wave is 19.7 ms old, so camera 5 joins N+1 and starts a wave. It posts N+1 about
+19.9 ms later, 0.2 ms before the others, and N+1 closes when the last of the others posts. If
+camera 4 then comes back 0.2 ms before camera 5 posts, it joins in the same way. A camera that
+comes back just after the others have posted finds a wave younger than H and joins N+1 with
+them. The spread of posting times within one set stays below one frame period, so never more
+than two sets are open and four banks are enough.
 
 Latency
 ~~~~~~~
 
-A set closes when its last camera posts, which is before that camera's final active line (32 lines
-before it at the default origin). The interrupt therefore comes before the 0.3 ms limit. A read of
-the whole set takes (4 + 1,980) × 8 × 40 ns = 635 µs at 25 MHz, so it ends within 1 ms of the final
-active line.
+A set closes in the clock after its last camera posts or leaves, and the post is before that
+camera's final active line (32 lines before it at the default origin). The interrupt therefore
+comes before the 0.3 ms limit. A read of the whole set takes (4 + 1,980) × 8 × 40 ns = 635 µs at
+25 MHz, so it ends within 1 ms of the final active line.
 
 Settings
 --------
