@@ -147,8 +147,9 @@ module ofs_flow_buffer (
 
   // WAVE AGE
   // A wave starts with the first post into a set. young is set for H = LINE_TOTAL x FRAME_LINES
-  // cycles after it, counted in lines of LINE_TOTAL cycles. The line count starts at 3 so that
-  // the last line ends in the cycle before H, and young falls exactly at H.
+  // cycles after it, counted in lines of LINE_TOTAL cycles. The first line after a wave is one
+  // cycle short, to make up for the registered line end, so young falls exactly H cycles after
+  // the wave.
   logic        wave;
   logic        young;
   logic        clearing;                   // RUN low in the previous cycle
@@ -157,8 +158,9 @@ module ofs_flow_buffer (
   logic [9:0]  lines;
 
   always_ff @(posedge clk) begin
-    if (rst || wave || line_end) line_count <= 11'd3;
-    else                         line_count <= line_count + 11'd1;
+    if (rst || wave)   line_count <= 11'd3;
+    else if (line_end) line_count <= 11'd2;
+    else               line_count <= line_count + 11'd1;
     line_end <= !rst && !wave && line_count == line_total;
 
     if (wave)          lines <= 10'd1;
