@@ -771,7 +771,11 @@ Address                    Content
 Byte b = c (2 C R) + 2 (q C + p) + e holds the flow of camera c, patch column p and row q, with
 e = 0 for x and e = 1 for y, C = GRID_COLS and R = GRID_ROWS. The set has 12 C R bytes, 1,980
 at the full 15 x 11 grid. Bytes of a camera whose present bit is 0 read 0x80. The flow is in
-eighth pixels, two's complement, clamped to -64..64, and 0x80 marks an invalid patch.
+eighth pixels, two's complement, clamped to -64..64, and 0x80 marks an invalid patch. The
+window lays every bank out by the grid registers of the moment. The grid changes only while
+RUN is 0, and clearing RUN drops the open sets (Frame sets), so a set that closes after a grid
+change holds flow of that grid only. The newest set of before the change is laid out by the new
+grid and should not be read after it.
 
 The patch with index m = c C R + q C + p has flow bytes 2m and 2m + 1. Confidence byte i holds
 patches 4i to 4i + 3, patch 4i + n in bits 2n + 1..2n, for i below G. Patches of a camera whose
