@@ -44,6 +44,10 @@ failed                   Chain held. The next attempt starts 5 ms after the star
 - An attempt fails on a NACK at any byte, on a stuck bus, on a fault or a stopped pixel clock
   after the release, and when no frame starts within 1 ms of the release. The NACK flag of
   CAM_STATUS shows whether the last attempt ended on the bus.
+- SCRIPT_LEN is compared before every write of the attempt, and the script ends once the
+  script writes made reach it. A length written at or below that count during a script
+  write ends the script after that write, and the restart write follows. A length raised during
+  the restart write adds no write.
 - RESET_WIDTH, RESET_WAIT and SOFT_WAIT are taken when an attempt starts, so a host write to
   them takes effect at the next attempt. All three take every 16-bit value. RESET_N stays low
   for RESET_WIDTH to RESET_WIDTH + 1 µs, and the first START follows the rising edge by

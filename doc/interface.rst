@@ -625,7 +625,9 @@ The refused bit of CAM_STATUS clears when the host clears REFUSED in IRQ_STATUS.
 The sensor registers from +0x20 are not double-buffered. A recovery reads them when it needs
 them, so a value written during a recovery takes effect at the next write of that recovery.
 The health unit compares SCRIPT_LEN through a register, so a new length counts from the
-clk_proc cycle after it is written, one cycle later than the other sensor registers.
+clk_proc cycle after it is written, one cycle later than the other sensor registers. A length at
+or below the script writes already made ends the script after the write under way, and the
+restart write follows. Once the restart write has begun, a new length adds no write.
 They keep their values through a recovery and are reset only with clk_proc. The recovery itself
 is described in the health unit notes. RESET_WIDTH, RESET_WAIT and SOFT_WAIT are taken when an
 attempt starts.

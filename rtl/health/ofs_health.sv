@@ -169,6 +169,7 @@ module ofs_health #(
     logic        step_clear, index_step;
     logic        pulse_over, settle_over, soft_over, start_late, retry_due;
     logic        first_write, script_done;
+    logic        last_write;               // the restart write is on the bus
     logic        i2c_read;
     logic [15:0] i2c_data;
 
@@ -185,8 +186,8 @@ module ofs_health #(
 
     // The soft-reset write is followed by SETTLE again, timed by SOFT_WAIT
     assign step_clear = begin_attempt || (state == PULSE && pulse_over)
-                     || (state == WRITE && i2c_done && !i2c_failed && (script_done || first_write));
-    assign index_step = state == WRITE && i2c_done && !i2c_failed && !script_done;
+                     || (state == WRITE && i2c_done && !i2c_failed && (last_write || first_write));
+    assign index_step = state == WRITE && i2c_done && !i2c_failed && !last_write;
 
     // TIMERS
     // step_us stops at 2^16 instead of saturating, which leaves every compare with a 16-bit
@@ -226,8 +227,12 @@ module ofs_health #(
 
     // The script length comes live from the host and is compared one cycle ahead, so a change
     // of it reaches script_done one cycle late. Both bounds are compared instead of the clamped
-    // length, which saves the clamp's carry chain.
+    // length, which saves the clamp's carry chain. ISSUE decides whether the next write is the
+    // restart write, and last_write holds that through the write, so a length changed while a
+    // write is on the bus counts from the next ISSUE.
     always_ff @(posedge clk) begin
+      if (state == ISSUE) last_write <= script_done;
+
       if (rst || begin_attempt) begin
         first_write <= 1'b1;
         script_done <= 1'b0;
@@ -374,7 +379,7 @@ module ofs_health #(
             if (i2c_failed) begin
               nack  <= 1'b1;
               state <= FAILED;
-            end else if (script_done) begin
+            end else if (last_write) begin
               nack    <= 1'b0;
               started <= 1'b0;
               state   <= RELEASED;

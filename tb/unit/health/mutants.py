@@ -49,7 +49,7 @@ MUTANTS = [
      "assign give_up = (state == RELEASED)", "assign give_up = 1'b0 && (state == RELEASED)"),
     ("released-before-restart", "ofs_health.sv",
      "assign chain_hold[k]         = state != HEALTHY && state != RELEASED;",
-     "assign chain_hold[k]         = state != HEALTHY && state != RELEASED && !(state == WRITE && script_done);"),
+     "assign chain_hold[k]         = state != HEALTHY && state != RELEASED && !(state == WRITE && last_write);"),
     ("back-at-frame-start", "ofs_health.sv",
      "end else if (frame_good_q[k]) begin", "end else if (frame_start_q[k] || frame_good_q[k]) begin"),
     ("reset-wait-skipped", "ofs_health.sv",
