@@ -473,6 +473,8 @@ Address  Name             Access Reset   Fields and effect
 ======== ================ ====== ======= ========================================================================
 
 The IMU block is not double-buffered, and the reader uses a value when it next needs it.
+IMU_SCRIPT_LEN is compared before every script entry, so a value at or below the entries
+already written ends the script after the entry under way and its wait, and RUN follows.
 IMU_TICK sets the scale of the angles and of the bias, so the host changes it only while
 DEROT_EN is 0. Writing 0 to EN stops the reader at once, cutting a transfer, with the pins
 idle and ``imu_ok`` low. Writing 1 to EN again starts it at ID. After the reset release the

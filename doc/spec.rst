@@ -332,6 +332,9 @@ ABSENT   Wait IMU_RETRY microseconds, then ID
 LOST     Wait IMU_RETRY microseconds, then ID
 ======== =====================================================================================
 
+IMU_SCRIPT_LEN is read before every entry. A value written at or below the entries already
+written ends the script after the entry under way and its wait.
+
 EN resets to 1, so the reader starts at ID at every release of the clk_proc reset. Writing 1 to
 IMU_CTRL.RETRY restarts it at ID from any state but OFF, and a transfer under way is cut with
 CS_N high in the next cycle. Between transfers CS_N stays high for at least 500 ns.

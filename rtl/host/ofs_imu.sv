@@ -182,7 +182,7 @@ module ofs_imu #(
   state_t      state;
   phase_t      phase;
   logic [5:0]  entry;
-  logic [5:0]  script_end;
+  logic        script_over;               // entry at or past the script end
   logic [15:0] wait_us;
   logic [14:0] write_tx;                  // register and value of the entry
   logic        issued;                    // transfer of this step started
@@ -217,15 +217,17 @@ module ofs_imu #(
   assign timeout_hit = timeout_reached && !restart_q;
   assign retry_hit   = retry_reached && !restart_q;
 
-  assign script_end   = script_len > 6'd32 ? 6'd32 : script_len;
-  assign script_req   = state == S_SCRIPT && phase == P_FETCH && entry != script_end && engine == E_IDLE;
+  // At or past the end, so a length lowered below the entries written ends the script after the
+  // entry under way
+  assign script_over  = entry >= script_len || entry[5];
+  assign script_req   = state == S_SCRIPT && phase == P_FETCH && !script_over && engine == E_IDLE;
   assign script_entry = entry[4:0];
   assign check_ok     = check_match;
   assign update       = sample_new && !tick_busy && !(state == S_RUN && done);
 
   assign cut        = !enable || (retry && state != S_OFF);
   assign absent     = state == S_ID && done && issued && !id_match;
-  assign begin_run  = state == S_SCRIPT && phase == P_FETCH && entry == script_end;
+  assign begin_run  = state == S_SCRIPT && phase == P_FETCH && script_over;
   assign written    = state == S_SCRIPT && phase == P_XFER && done;
   assign lose       = state == S_RUN && ((done && !check_ok) || (!drdy && timeout_hit));
   assign abort      = cut;
