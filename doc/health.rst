@@ -298,8 +298,16 @@ Bus free               132 cycles     1.36 µs                1.3 µs at least
 SDA change             30 cycles      0.30 µs after SCL fall data hold 0, data setup 0.1 µs
 ====================== ============== ====================== =====================================
 
-- The SCL period runs from the falling edge the master drives. A sensor that stretches the
-  clock delays the rising edge, and the master then keeps SCL high for 0.62 µs at least.
+- Each SCL period starts when the master releases SCL. SCL falls 118 cycles and is released
+  again 250 cycles into the period, so the high time and the period are counted from the rise.
+- A sensor that stretches the clock delays the rise. The master then starts the period from
+  the rise it sees through the input register and the synchronizer, one cycle later than for its
+  own rise to cover the sampling, so the high time is 1.18 µs at least and the period from a
+  stretched rise is 2.5 µs at least. A slow rise of the pull-up counts in the same way and
+  lengthens the period by its delay.
+- A rise seen in the first cycle possible after the release is taken for the master's own.
+  A stretch that ends less than one clk_proc cycle after the master releases SCL therefore
+  shortens the next period by up to 10 ns. Sampling at clk_proc cannot tell the two apart.
 - A clock stretched for more than 1 ms, or a bus that does not go idle before a START, ends the
   transfer like a NACK.
 - SDA is sampled for the acknowledge at the end of the high time, and so is every data bit of a

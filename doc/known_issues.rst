@@ -157,13 +157,10 @@ Weaknesses
 - The default sensor script, RESTART_VALUE and the reset timing (100 µs low, 3 ms wait, 1 ms
   SOFT_WAIT after the soft reset) are for an assumed sensor class and are not checked against a
   data sheet.
-- After a clock stretch that holds SCL low for about 1.4 to 2.5 µs, the I2C master ends the
-  high time at the period counted from the SCL fall or at its 0.62 µs minimum, so the next
-  rising edge can follow the stretched one by as little as 2.0 µs instead of 2.5 µs. Low and
-  high times keep their fast-mode minima. The unit test stretches
-  one clock by 3 µs, where the 8-bit slot counter's wrap happens to restore the full period. A
-  run of that test with a 1.8 µs stretch (not kept) gave five periods of 2.02 µs, which the
-  sensor model flagged. The behaviour predates release 2.1 and was not changed.
+- The I2C master takes an SCL rise that it sees in the first cycle possible for its own, so a
+  sensor that ends a clock stretch less than one clk_proc cycle after the master releases SCL
+  gets a next period up to 10 ns short of 2.5 µs (Camera health and sensor control, I2C bus).
+  A margin of one cycle on every period would close the gap at the cost of every transfer's time.
 - A read cut by a loss after its repeated START ends up to 51 µs after the loss, against 26 µs
   for a cut write, because the master must read and refuse the high data byte before the slave
   releases SDA for the STOP. It still ends inside the 100 µs RESET_N pulse of the reset values.

@@ -3,7 +3,6 @@ module ofs_i2c_master #(
   parameter int PERIOD_CYCLES   = 250,     // SCL period, 2.5 us at 100 MHz
   parameter int LOW_CYCLES      = 132,     // SCL low time
   parameter int DATA_CYCLES     = 30,      // SDA change after SCL falls
-  parameter int HIGH_MIN_CYCLES = 62,      // SCL high time when the slave stretches
   parameter int START_CYCLES    = 62,      // START hold and STOP setup
   parameter int FREE_CYCLES     = 132,     // bus free after STOP
   parameter int STRETCH_LIMIT   = 100000   // longest clock stretch, 1 ms
@@ -51,7 +50,11 @@ module ofs_i2c_master #(
   localparam logic [CW-1:0] LIMIT_CODE = step_code(STRETCH_LIMIT - 1);
   localparam logic [CW-1:0] START_CODE = step_code(START_CYCLES - 2);
   localparam logic [CW-1:0] FREE_CODE  = step_code(FREE_CYCLES - 2);
-  localparam logic [CW-1:0] HIGH_CODE  = step_code(HIGH_MIN_CYCLES - 1);
+
+  // SCL release to the slot in which the master's own rise is first seen: pad output and input
+  // registers, two synchronizer flops and the state step
+  localparam int RISE_CYCLES = 5;
+  localparam int FALL_SLOT   = PERIOD_CYCLES - LOW_CYCLES;
 
   typedef enum logic [2:0] {
     IDLE, START_WAIT, START_HOLD, BIT_LOW, BIT_RISE, BIT_HIGH, STOP_SETUP, BUS_FREE
@@ -59,7 +62,7 @@ module ofs_i2c_master #(
 
   state_t      state;
   logic [CW-1:0] count;                    // cycles in the current step
-  logic [7:0]  slot;                       // cycles since SCL fell
+  logic [7:0]  slot;                       // cycles since the SCL period began
   logic [39:0] shifter;
   logic [2:0]  byte_count;
   logic [3:0]  bit_count;                  // 8 is the acknowledge slot
@@ -69,10 +72,9 @@ module ofs_i2c_master #(
   logic        receiving;                  // data byte from the slave
   logic        scl_seen, sda_seen;
   logic        count_clear;                // count restarts from 0 in the next cycle
-  logic        at_limit, at_start, at_free, high_done;
-  logic        slot_clear;                 // slot restarts from 0 in the next cycle
+  logic        at_limit, at_start, at_free;
   logic [7:0]  slot_next;
-  logic        at_data, at_low_end, at_period;
+  logic        at_data, at_low_end, at_fall, at_rise;
 
   // INPUT SYNCHRONIZERS
   ofs_sync #(.WIDTH(2)) u_sync (.clk(clk), .d({scl_in, sda_in}), .q({scl_seen, sda_seen}));
@@ -96,32 +98,41 @@ module ofs_i2c_master #(
       at_limit  <= STRETCH_LIMIT == 0;
       at_start  <= START_CYCLES == 1;
       at_free   <= FREE_CYCLES == 1;
-      high_done <= HIGH_MIN_CYCLES == 0;
     end else begin
       at_limit  <= count == LIMIT_CODE;
       at_start  <= count == START_CODE;
       at_free   <= count == FREE_CODE;
-      high_done <= high_done || count == HIGH_CODE;
     end
   end
 
-  // SLOT COMPARES
-  // Registered from the slot's next value like the count compares, so the SCL step decisions
-  // start at flops.
-  assign slot_clear = (state == START_HOLD && at_start) || (state == BIT_HIGH && high_done && at_period);
-  assign slot_next  = slot_clear ? 8'd0 : slot + 1'b1;
+  // SCL PERIOD SLOTS
+  // A period begins when the master releases SCL, and SCL falls and is released again at fixed
+  // slots of it. A clock stretch holds the slot at RISE_CYCLES until the rise is seen. A rise
+  // that reached the pin between two clock edges can be seen up to a cycle sooner after it than
+  // the master's own, so the slot then steps back by one, which keeps the next period at 2.5 us
+  // from the stretched rise.
+  always_comb begin
+    slot_next = slot + 1'b1;
+    if (state == BIT_LOW && at_low_end)        slot_next = 8'd0;
+    else if (state == BIT_RISE && at_rise)     slot_next = scl_seen ? 8'(RISE_CYCLES - 1) : 8'(RISE_CYCLES);
+    else if (state == START_HOLD && at_start)  slot_next = 8'(FALL_SLOT);
+  end
 
+  // Registered from the slot's next value like the count compares, so the SCL step decisions
+  // start at flops
   always_ff @(posedge clk) begin
     if (rst) begin
       slot       <= '0;
-      at_data    <= DATA_CYCLES == 0;
-      at_low_end <= LOW_CYCLES == 1;
-      at_period  <= PERIOD_CYCLES <= 1;
+      at_data    <= 1'b0;
+      at_low_end <= 1'b0;
+      at_fall    <= 1'b0;
+      at_rise    <= 1'b0;
     end else begin
       slot       <= slot_next;
-      at_data    <= slot_next == 8'(DATA_CYCLES);
-      at_low_end <= slot_next == 8'(LOW_CYCLES - 1);
-      at_period  <= slot_next >= 8'(PERIOD_CYCLES - 1);
+      at_data    <= slot_next == 8'(FALL_SLOT + DATA_CYCLES);
+      at_low_end <= slot_next == 8'(PERIOD_CYCLES - 1);
+      at_fall    <= slot_next == 8'(FALL_SLOT - 1);
+      at_rise    <= slot_next == 8'(RISE_CYCLES);
     end
   end
 
@@ -132,7 +143,7 @@ module ofs_i2c_master #(
 
   assign load        = state == IDLE && start;
   assign load_device = load || (state == STOP_SETUP && at_start && restarting);
-  assign shift       = state == BIT_HIGH && high_done && at_period && bit_count != 8;
+  assign shift       = state == BIT_HIGH && at_fall && bit_count != 8;
 
   always_ff @(posedge clk) begin
     if (load_device) shifter[39:32] <= {device, state != IDLE};
@@ -242,11 +253,10 @@ module ofs_i2c_master #(
           end
         end
 
-        // The period runs from the SCL fall, and a stretched clock still gets its minimum high time.
         // A cut transfer stops after the acknowledge slot of its byte, never inside a byte. After
         // the repeated START the slave owns SDA until the master refuses a byte, so a cut read
         // goes on to the next refused byte.
-        BIT_HIGH: if (high_done && at_period) begin
+        BIT_HIGH: if (at_fall) begin
           scl_low <= 1'b1;
           state   <= BIT_LOW;
           if (bit_count == 8) begin
