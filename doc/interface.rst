@@ -481,6 +481,8 @@ Address  Name             Access Reset   Fields and effect
 ======== ================ ====== ======= ========================================================================
 
 The IMU block is not double-buffered, and the reader uses a value when it next needs it.
+IMU_SCRIPT_LEN is compared before every script entry, so a value at or below the entries
+already written ends the script after the entry under way and its wait, and RUN follows.
 IMU_TICK sets the scale of the angles and of the bias, so the host changes it only while
 DEROT_EN is 0. Writing 0 to EN stops the reader at once, cutting a transfer, with the pins
 idle and ``imu_ok`` low. Writing 1 to EN again starts it at ID. After the reset release the
@@ -634,7 +636,9 @@ The refused bit of CAM_STATUS clears when the host clears REFUSED in IRQ_STATUS.
 The sensor registers from +0x20 are not double-buffered. A recovery reads them when it needs
 them, so a value written during a recovery takes effect at the next write of that recovery.
 The health unit compares SCRIPT_LEN through a register, so a new length counts from the
-clk_proc cycle after it is written, one cycle later than the other sensor registers.
+clk_proc cycle after it is written, one cycle later than the other sensor registers. A length at
+or below the script writes already made ends the script after the write under way, and the
+restart write follows. Once the restart write has begun, a new length adds no write.
 They keep their values through a recovery and are reset only with clk_proc. The recovery itself
 is described in the health unit notes. RESET_WIDTH, RESET_WAIT and SOFT_WAIT are taken when an
 attempt starts.
