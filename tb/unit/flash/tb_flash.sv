@@ -37,6 +37,7 @@ module tb_flash;
   logic [7:0]  flow_x = '0;
   logic [7:0]  flow_y = '0;
   logic [5:0]  cam_leave = '0;
+  logic [5:0]  chain_reset = '0;
   logic [5:0]  cam_sof = '0;
   logic [5:0]  commit_applied, cam_joined;
 
