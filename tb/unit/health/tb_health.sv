@@ -3,7 +3,7 @@
 module tb_health;
 
   localparam int CAMERAS = 6;
-  localparam int MAX_EDGES = 16;
+  localparam int MAX_EDGES = 64;
 
   logic clk = 0;
   logic rst = 1;
@@ -71,7 +71,8 @@ module tb_health;
     pullup (sda[k]);
     ofs_io_reg u_scl (.clk(clk), .d(1'b0), .oe(scl_low[k]), .q(scl_in[k]), .pad(scl[k]));
     ofs_io_reg u_sda (.clk(clk), .d(1'b0), .oe(sda_low[k]), .q(sda_in[k]), .pad(sda[k]));
-    tb_i2c_slave #(.INDEX(k)) u_slave (.scl(scl[k]), .sda(sda[k]), .reset_n(sensor_reset_n[k]));
+    tb_i2c_slave #(.INDEX(k), .MAX_WRITES(1024), .MAX_READS(64)) u_slave (.scl(scl[k]), .sda(sda[k]), .reset_n(sensor_reset_n[k]));
+    tb_scl_monitor #(.INDEX(k)) u_monitor (.scl(scl[k]), .sda(sda[k]), .clear(rst));
   end
 
   // RESET_N, RELEASE AND EVENT RECORD
@@ -284,10 +285,48 @@ module tb_health;
   `SLAVE_GET_AT(slave_read_value, logic [15:0], read_value)
   `SLAVE_GET_AT(slave_read_start, real, read_start)
   `SLAVE_GET_AT(slave_read_stop, real, read_stop)
+  `SLAVE_GET(slave_stretches, int, stretches)
+  `SLAVE_SET(slave_stretch_clock, int, stretch_clock)
+  `SLAVE_SET(slave_stretch_clock_ns, real, stretch_clock_ns)
   `SLAVE_SET(slave_refuse_next, int, refuse_next)
   `SLAVE_SET(slave_refuse_byte, int, refuse_byte)
   `SLAVE_SET(slave_soft_register, logic [15:0], soft_register)
   `SLAVE_SET(slave_soft_window, real, soft_window_ns)
+
+  // SCL MONITORS
+  `define MONITOR(K, FIELD) g_bus[K].u_monitor.FIELD
+
+  `define MONITOR_GET(NAME, TYPE, FIELD) \
+    function automatic TYPE NAME(int k); \
+      case (k) \
+        0: return `MONITOR(0, FIELD); \
+        1: return `MONITOR(1, FIELD); \
+        2: return `MONITOR(2, FIELD); \
+        3: return `MONITOR(3, FIELD); \
+        4: return `MONITOR(4, FIELD); \
+        default: return `MONITOR(5, FIELD); \
+      endcase \
+    endfunction
+
+  `MONITOR_GET(monitor_transactions, int, transactions)
+  `MONITOR_GET(monitor_violations, int, violations)
+  `MONITOR_GET(monitor_section_violations, int, section_violations)
+  `MONITOR_GET(monitor_periods, int, periods)
+  `MONITOR_GET(monitor_min_period, real, min_period)
+  `MONITOR_GET(monitor_min_low, real, min_low)
+  `MONITOR_GET(monitor_min_high, real, min_high)
+  `MONITOR_GET(monitor_max_low, real, max_low)
+
+  function automatic void monitor_new_section(int k);
+    case (k)
+      0: `MONITOR(0, new_section());
+      1: `MONITOR(1, new_section());
+      2: `MONITOR(2, new_section());
+      3: `MONITOR(3, new_section());
+      4: `MONITOR(4, new_section());
+      default: `MONITOR(5, new_section());
+    endcase
+  endfunction
 
   function automatic logic [15:0] slave_register(int k, logic [15:0] r);
     case (k)
@@ -1080,6 +1119,178 @@ module tb_health;
             $sformatf("camera %0d: after a clk_proc reset back with no rewrite (%0d writes)", k, slave_writes(k) - writes[k]));
   endtask
 
+  // SCRIPT_LEN CHANGED DURING A RECOVERY
+  // The length seen at each decision is the one that counts, so once the writes under way are
+  // done the script ends at the larger of the entries already started and the new length, and
+  // the restart write follows it.
+  localparam int ON_BUS = 0;               // while transfer t of the attempt is on the bus
+  localparam int AFTER_STOP = 1;           // after the STOP of transfer t
+  localparam real DECISION_NS = 500.0;     // a START this soon after the change may be the old decision
+
+  // Writes first .. first + count - 1 of camera k as S (soft reset), entry numbers and R (restart)
+  function automatic string attempt_text(int k, int first, int count);
+    string text, item;
+    logic [31:0] word;
+    text = "";
+    for (int n = 0; n < count; n++) begin
+      word = slave_write(k, first + n);
+      item = "?";
+      if (word == {soft_reg[16*k +: 16], soft_value[16*k +: 16]}) item = "S";
+      else if (word == {restart_reg[16*k +: 16], restart_value[16*k +: 16]}) item = "R";
+      else for (int e = 0; e < 32; e++) if (word == {script_reg(k, e), script_value(k, e)}) item = $sformatf("%0d", e);
+      text = n == 0 ? item : {text, " ", item};
+    end
+    return text;
+  endfunction
+
+  task automatic lower_script(int k, int length, int kind, int transfer, real delay, int lowered, string what);
+    int first, first_transfer, attempts, released, started, count, expected, other, writes, cycles;
+    bit in_order, other_order;
+    real changed, last_stop, gap;
+    string alternative;
+    set_sensor(k, 7'h10, length, 10, 10, 20);
+    first = slave_writes(k);
+    first_transfer = slave_transfers(k);
+    attempts = resets[k];
+    released = releases[k];
+    pulse(RESTART, k);
+    if (kind == ON_BUS) begin
+      while (slave_transfers(k) < first_transfer + transfer + 1) @(posedge clk);
+    end else begin
+      while (slave_writes(k) < first + transfer + 1) @(posedge clk);
+    end
+    #(delay);
+
+    // Script entries started when the length changes, the restart write counted as the end
+    started = slave_transfers(k) - first_transfer - 1;
+    count = started < 0 ? 0 : started;
+    changed = $realtime;
+    script_len[6*k +: 6] = 6'(lowered);
+    if (started > length) expected = length;
+    else expected = count > (lowered > 32 ? 32 : lowered) ? count : (lowered > 32 ? 32 : lowered);
+    other = expected;
+
+    cycles = 0;
+    while (releases[k] == released && cycles < 800000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    #5000;
+    writes = slave_writes(k) - first;
+    if (started <= length && writes > count + 1 && slave_write_start(k, first + count + 1) - changed <= DECISION_NS)
+      other = count + 1 > expected ? count + 1 : expected;
+    alternative = other != expected ? $sformatf(" or %0d", other) : "";
+    in_order = attempt_in_order(k, first, expected, writes);
+    other_order = attempt_in_order(k, first, other, writes);
+    last_stop = writes > 0 ? slave_stop(k, first + writes - 1) : 0.0;
+    check((in_order || other_order) && releases[k] == released + 1 && resets[k] == attempts + 1 && !cam_nack[k] &&
+          release_time[k][released] >= last_stop && release_time[k][released] - last_stop <= 2000.0,
+          $sformatf("camera %0d: SCRIPT_LEN %0d set to %0d %s, entries started %0d: writes %s, expected S, %0d%s entries, R; released %.2f us after the last STOP, attempts %0d",
+                    k, length, lowered, what, count, attempt_text(k, first, writes), expected, alternative,
+                    (release_time[k][released] - last_stop) / 1000.0, resets[k] - attempts));
+    if (expected == 0 && writes >= 2) begin
+      gap = slave_write_start(k, first + 1) - slave_stop(k, first);
+      check(gap >= 20000.0, $sformatf("restart write %.3f us after the soft-reset STOP (SOFT_WAIT 20 us)", gap / 1000.0));
+    end
+
+    // back before the next case, whatever the attempt did
+    if (chain_hold[k]) begin
+      cycles = 0;
+      while (chain_hold[k] && cycles < 1000000) begin
+        @(posedge clk);
+        cycles++;
+      end
+    end
+    #2000;
+    pulse(START, k);
+    pulse(GOOD, k);
+    #100;
+    check(!chain_hold[k] && !cam_recovering[k], $sformatf("camera %0d back after the case", k));
+  endtask
+
+  // Camera 2
+  task automatic test_script_len();
+    int k;
+    k = 2;
+    lower_script(k, 14, ON_BUS, 8, 30000.0, 2, "while script entry 7 is on the bus");
+    lower_script(k, 14, AFTER_STOP, 7, 200.0, 2, "after the STOP of script entry 6");
+    lower_script(k, 14, ON_BUS, 8, 30000.0, 7, "while script entry 7 is on the bus");
+    lower_script(k, 14, ON_BUS, 8, 30000.0, 8, "while script entry 7 is on the bus");
+    lower_script(k, 14, AFTER_STOP, 7, 200.0, 7, "after the STOP of script entry 6");
+    lower_script(k, 14, ON_BUS, 8, 30000.0, 10, "while script entry 7 is on the bus");
+    lower_script(k, 14, ON_BUS, 4, 60000.0, 0, "while script entry 3 is on the bus");
+    lower_script(k, 14, ON_BUS, 4, 60000.0, 1, "while script entry 3 is on the bus");
+    lower_script(k, 14, ON_BUS, 14, 90000.0, 2, "while the last script entry is on the bus");
+    lower_script(k, 14, ON_BUS, 0, 30000.0, 1, "while the soft-reset write is on the bus");
+    lower_script(k, 14, AFTER_STOP, 0, 5000.0, 0, "in the soft wait");
+    lower_script(k, 3, ON_BUS, 4, 30000.0, 20, "while the restart write is on the bus");
+    // From the STOP of a write to past the START of the next, in steps of 100 ns
+    for (int step = 0; step <= 20; step++)
+      lower_script(k, 3, AFTER_STOP, 1, 100.0 * step, 1, $sformatf("%.1f us after the STOP of script entry 0", 0.1 * step));
+  endtask
+
+  // SCL TIMING WITH ONE LOW STRETCHED
+  // Every write and read of the case has one low stretched by the sensor, at the clock given.
+  // The monitor checks every period, low and high time of the whole transaction.
+  real stretch_values [9] = '{1350.0, 1400.0, 1500.0, 1600.0, 1750.0, 1800.0, 1850.0, 1900.0, 2000.0};
+  int  write_clocks [5] = '{3, 8, 26, 44, 45};
+  int  read_clocks [6] = '{12, 27, 31, 45, 54, 55};
+
+  task automatic stretch_case(int k, bit read, real stretch);
+    int transfers, stretched, ends, reads, count;
+    bit ok;
+    string kind;
+    kind = read ? "reads" : "writes";
+    monitor_new_section(k);
+    transfers = slave_transfers(k);
+    stretched = slave_stretches(k);
+    ends = read ? acc_ends[k] : xfer_ends[k];
+    reads = slave_reads(k);
+    slave_stretch_clock_ns(k, stretch);
+    count = read ? 6 : 5;
+    ok = 1;
+    for (int n = 0; n < count; n++) begin
+      slave_stretch_clock(k, read ? read_clocks[n] : write_clocks[n]);
+      if (read) begin
+        slave_preset(k, 16'h3010 + 16'(n), 16'h5A00 + 16'(n));
+        set_entry(k, ACCESS, 16'h3010 + 16'(n), 16'h0000);
+        request(k, REQ_READ);
+      end else begin
+        set_entry(k, EXPOSURE, 16'h3012, 16'd100 + 16'(n));
+        request(k, REQ_EXPOSURE);
+      end
+      wait_until_idle(k, 1000);
+      if (read ? acc_end_nack[k] || slave_read_value(k, reads + n) != 16'h5A00 + 16'(n)
+               : xfer_nack[k] || slave_register(k, 16'h3012) != 16'd100 + 16'(n)) ok = 0;
+    end
+    slave_stretch_clock(k, -1);
+    slave_stretch_clock_ns(k, 0.0);
+    check(ok && slave_transfers(k) == transfers + count && slave_stretches(k) == stretched + count &&
+          (read ? acc_ends[k] : xfer_ends[k]) == ends + count && monitor_max_low(k) >= stretch - 1.0,
+          $sformatf("camera %0d: %0d %s with one low stretched to %.2f us, each complete (longest low %.3f us)",
+                    k, count, kind, stretch / 1000.0, monitor_max_low(k) / 1000.0));
+    check(monitor_section_violations(k) == 0 && monitor_periods(k) >= count * 44,
+          $sformatf("camera %0d: %0d SCL periods of %.3f us at least, lows %.3f us and highs %.3f us at least",
+                    k, monitor_periods(k), monitor_min_period(k) / 1000.0, monitor_min_low(k) / 1000.0,
+                    monitor_min_high(k) / 1000.0));
+  endtask
+
+  // Camera 0
+  task automatic test_stretch_periods();
+    for (int n = 0; n < 9; n++) begin
+      stretch_case(0, 0, stretch_values[n]);
+      stretch_case(0, 1, stretch_values[n]);
+    end
+  endtask
+
+  // Every transaction on every bus so far
+  task automatic check_monitors(string what);
+    for (int k = 0; k < CAMERAS; k++)
+      check(monitor_violations(k) == 0 && monitor_transactions(k) > 0,
+            $sformatf("camera %0d: SCL period, low and high within fast mode in all %0d transactions %s", k,
+                      monitor_transactions(k), what));
+  endtask
+
   // The power-up test runs in its own process, because Verilator 5.046 mis-builds the fork
   // below when it is called from the same block.
   bit power_up_done = 0;
@@ -1132,13 +1343,17 @@ module tb_health;
     test_request_at_loss();
     test_rewrite();
     test_soft_window();
+    check_monitors("up to here");
+    test_script_len();
+    test_stretch_periods();
     test_reset();
+    check_monitors("of the run");
     $display("SUMMARY tb_health: %0d checks, %0d failures: %s", checks, failures, failures == 0 ? "PASS" : "FAIL");
     $finish;
   end
 
   initial begin
-    #100ms;
+    #200ms;
     $display("SUMMARY tb_health: timeout after %0d checks, %0d failures: FAIL", checks, failures);
     $finish;
   end

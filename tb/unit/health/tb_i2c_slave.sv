@@ -18,6 +18,8 @@ module tb_i2c_slave #(
   int    nack_base = 0;                   // writes before the last refusal
   int    stretch_bit = -1;                // bit of each write whose low time is stretched
   real   stretch_ns = 0.0;
+  int    stretch_clock = -1;              // the low after this SCL rise of every transfer is stretched,
+  real   stretch_clock_ns = 0.0;          // rises counted from the START through a repeated START
   real   hold_ns = 300.0;                 // ACK and read data driven this long after SCL falls
   int    refuse_next = 0;                 // transfers from the next START refused at refuse_byte
   int    refuse_byte = 0;                 // 0 address, 1 and 2 register, 3 value or read address
@@ -48,6 +50,7 @@ module tb_i2c_slave #(
   int    restarts = 0;                    // repeated STARTs
   int    window_refusals = 0;             // addresses refused inside a reset or soft-reset window
   real   window_end = -1.0;
+  int    stretches = 0;                   // lows stretched through stretch_clock
 
   // TIMING RECORD
   int    violations = 0;
@@ -80,6 +83,7 @@ module tb_i2c_slave #(
   bit    master_ack = 0;                  // sampled in the master's acknowledge slot
   int    bytes_sent = 0;
   bit    refused_high = 0;                // the master refused the high data byte
+  int    clocks = 0;                      // SCL rises since the START
   logic [15:0] pointer, out_word;
 
   real   scl_rise_time = -1.0, scl_fall_time = -1.0, sda_change_time = -1.0;
@@ -149,6 +153,7 @@ module tb_i2c_slave #(
       sending = 0;
       bytes_sent = 0;
       refused_high = 0;
+      clocks = 0;
       start_time = $realtime;
       transfer_start = $realtime;
       transfers++;
@@ -203,6 +208,7 @@ module tb_i2c_slave #(
   // CLOCK EDGES
   always @(posedge scl) begin
     scl_rise_time = $realtime;
+    if (in_transfer) clocks++;
     if (scl_fall_time >= 0.0) begin
       if ($realtime - scl_fall_time < min_low) min_low = $realtime - scl_fall_time;
       if ($realtime - scl_fall_time < 1300.0) violation($sformatf("SCL low %.1f ns", $realtime - scl_fall_time));
@@ -300,7 +306,104 @@ module tb_i2c_slave #(
           scl_pull = 0;
         end
       join_none
+      if (stretch_clock_ns > 0.0 && clocks == stretch_clock) begin
+        stretches++;
+        fork
+          begin
+            scl_pull = 1;
+            #(stretch_clock_ns);
+            scl_pull = 0;
+          end
+        join_none
+      end
     end
+  end
+
+endmodule
+
+// Fast-mode SCL limits at the pins, from each START to its STOP
+module tb_scl_monitor #(
+  parameter int  INDEX = 0,
+  parameter real PERIOD_MIN = 2500.0,
+  parameter real LOW_MIN = 1300.0,
+  parameter real HIGH_MIN = 600.0
+) (
+  input wire scl,
+  input wire sda,
+  input wire clear                        // a clk_proc reset may cut a transfer anywhere
+);
+
+  // RECORD
+  // The whole run counts transactions and violations. A test clears the rest for its own figures.
+  int  transactions = 0;
+  int  violations = 0;
+  int  periods = 0, lows = 0, highs = 0;
+  int  section_violations = 0;
+  real min_period = 1.0e9, min_low = 1.0e9, min_high = 1.0e9;
+  real max_low = 0.0;
+
+  // TRANSACTION STATE
+  bit  open = 0;
+  real last_rise = -1.0, last_fall = -1.0;
+
+  function automatic void violation(string text);
+    violations++;
+    section_violations++;
+    if (section_violations <= 10) $display("%t SCL %0d: %s", $realtime, INDEX, text);
+  endfunction
+
+  function automatic void new_section();
+    periods = 0;
+    lows = 0;
+    highs = 0;
+    section_violations = 0;
+    min_period = 1.0e9;
+    min_low = 1.0e9;
+    min_high = 1.0e9;
+    max_low = 0.0;
+  endfunction
+
+  always @(posedge clear) begin
+    open = 0;
+    last_rise = -1.0;
+    last_fall = -1.0;
+  end
+
+  // START, repeated START and STOP
+  // A repeated START keeps the last rise, so the periods around it are checked too.
+  always @(sda) if (scl === 1'b1 && !clear) begin
+    if (sda === 1'b0 && !open) begin
+      open = 1;
+      transactions++;
+      last_rise = -1.0;
+      last_fall = -1.0;
+    end else if (sda === 1'b1 && open) begin
+      open = 0;
+    end
+  end
+
+  always @(posedge scl) if (open && !clear) begin
+    if (last_rise >= 0.0) begin
+      periods++;
+      if ($realtime - last_rise < min_period) min_period = $realtime - last_rise;
+      if ($realtime - last_rise < PERIOD_MIN) violation($sformatf("period %.1f ns", $realtime - last_rise));
+    end
+    if (last_fall >= 0.0) begin
+      lows++;
+      if ($realtime - last_fall < min_low) min_low = $realtime - last_fall;
+      if ($realtime - last_fall > max_low) max_low = $realtime - last_fall;
+      if ($realtime - last_fall < LOW_MIN) violation($sformatf("low %.1f ns", $realtime - last_fall));
+    end
+    last_rise = $realtime;
+  end
+
+  always @(negedge scl) if (open && !clear) begin
+    if (last_rise >= 0.0) begin
+      highs++;
+      if ($realtime - last_rise < min_high) min_high = $realtime - last_rise;
+      if ($realtime - last_rise < HIGH_MIN) violation($sformatf("high %.1f ns", $realtime - last_rise));
+    end
+    last_fall = $realtime;
   end
 
 endmodule
