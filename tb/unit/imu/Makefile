@@ -8,7 +8,7 @@ TB      := $(CURDIR)/tb_imu_slave.sv $(CURDIR)/tb_imu.sv
 # which takes minutes off the build and costs seconds in the run
 VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
            --x-assign unique --x-initial unique -CFLAGS -O0
-GROUPS  := 14
+GROUPS  := 15
 INJECT  := 1 2 3 4 5 6 7 8 9 10 11
 
 .PHONY: all lint sim inject clean

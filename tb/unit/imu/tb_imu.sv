@@ -1163,6 +1163,91 @@ module tb_imu;
     hold_traffic = 1'b0;
   endtask
 
+  // IMU_SCRIPT_LEN changed while the script runs. The reader reads the length each time it
+  // looks for the next entry, so the script ends at the larger of the entries already started
+  // and the new length. Every entry waits 20 us after its write.
+  localparam int ENTRY_WAIT = 20;
+
+  function automatic int logged_entry(input int index);
+    logged_entry = -1;
+    for (int n = 0; n < 32; n++)
+      if (imu.log_kind[index % imu.LOG] == 1 && imu.log_bits[index % imu.LOG] == 16 &&
+          imu.log_register[index % imu.LOG] == script[n][6:0] && imu.log_data[index % imu.LOG][7:0] == script[n][15:8])
+        logged_entry = n;
+  endfunction
+
+  task automatic script_len_case(input int lowered, input int written, input bit on_bus, input string what);
+    int id_index, started, expected, writes, waited, entry;
+    bit in_order;
+    string text, reached_text;
+    longint last_rise, entered;
+    for (int n = 0; n < 32; n++)
+      script[n] = {16'(ENTRY_WAIT), 8'(8'h40 + 8'(n * 5)), 1'b0, 7'(7'h10 + 7'(n))};
+    script_len = 6'd19;
+    strobe_retry("before the script");
+    skip_transfers();
+    expect_read(3000, id_reg, 1, id_index);
+
+    // Change after the given number of entries, in the next write or in the wait before it
+    waited = 0;
+    while (imu.log_count < id_index + 1 + written && waited < 40 * ENTRY_WAIT * US) begin
+      tick_cycles(1);
+      waited++;
+    end
+    if (on_bus) begin
+      while (!imu.active && waited < 80 * ENTRY_WAIT * US) begin
+        tick_cycles(1);
+        waited++;
+      end
+      tick_cycles(50);
+    end else begin
+      tick_cycles(5 * US);
+    end
+    started = imu.log_count - id_index - 1 + (imu.active ? 1 : 0);
+    script_len = 6'(lowered);
+    expected = started > (lowered > 32 ? 32 : lowered) ? started : (lowered > 32 ? 32 : lowered);
+
+    // RUN, then the writes between the ID read and it
+    waited = 0;
+    while (!st_run && waited < 100 * (ENTRY_WAIT + 5) * US) begin
+      tick_cycles(1);
+      waited++;
+    end
+    entered = cycle;
+    reached_text = st_run ? "reached" : "not reached";
+    writes = imu.log_count - id_index - 1;
+    last_rise = writes > 0 ? transfer_end(id_index + writes) : 0;
+    in_order = writes == expected;
+    text = "";
+    for (int n = 0; n < writes; n++) begin
+      entry = logged_entry(id_index + 1 + n);
+      if (entry != n) in_order = 1'b0;
+      text = n == 0 ? $sformatf("%0d", entry) : $sformatf("%s %0d", text, entry);
+    end
+    check(st_run && in_order && entered - last_rise >= ENTRY_WAIT * US && entered - last_rise <= ENTRY_WAIT * US + 400,
+          $sformatf("IMU_SCRIPT_LEN 19 set to %0d %s, entries started %0d: writes %s, expected entries 0 to %0d; RUN %s %0d cycles after the last write",
+                    lowered, what, started, text, expected - 1, reached_text, entered - last_rise));
+    tick_cycles(3000);
+    check(imu.log_count == id_index + 1 + writes, $sformatf("no transfer after RUN without data-ready (%0d)",
+                                                           imu.log_count - id_index - 1 - writes));
+    skip_transfers();
+    sample(3, 2, 1);
+    check(imu_ok, "imu_ok after the script");
+  endtask
+
+  task automatic group_script_len;
+    quick_start();
+    script_len_case(5, 6, 1'b1, "while entry 6 is written");
+    script_len_case(5, 6, 1'b0, "in the wait after entry 5");
+    script_len_case(6, 6, 1'b1, "while entry 6 is written");
+    script_len_case(7, 6, 1'b1, "while entry 6 is written");
+    script_len_case(6, 6, 1'b0, "in the wait after entry 5");
+    script_len_case(0, 6, 1'b1, "while entry 6 is written");
+    script_len_case(10, 6, 1'b1, "while entry 6 is written");
+    script_len_case(5, 18, 1'b1, "while entry 18 is written");
+    script_len_case(5, 19, 1'b0, "in the wait after entry 18");
+  endtask
+
   task automatic begin_group(input string name);
     group = name;
     group_failures = 0;
@@ -1204,6 +1289,7 @@ module tb_imu;
       "retry":          group_retry();
       "ticks":          group_ticks();
       "reset":          group_reset_mid_transfer();
+      "script-len":     group_script_len();
       default:          check(1'b0, $sformatf("unknown group %s", name));
     endcase
     hold_traffic = 1'b0;
@@ -1230,6 +1316,7 @@ module tb_imu;
     run_group("retry");
     run_group("ticks");
     run_group("reset");
+    run_group("script-len");
     $display("tb_imu: %0d transfers, %0d sample updates, %0d ticks applied, %0d cycles of a tick deferred by hold_eff",
              transfers, sample_updates, applied, deferred);
     $display("SUMMARY tb_imu: %0d groups passed, %0d failed, %0d checks, %0d failures: %s",
