@@ -442,15 +442,26 @@ the pins. It covers:
   the last values,
 - a sensor that refuses every address for 900 µs after its soft reset: with SOFT_WAIT 0 the
   attempt fails, and a SOFT_WAIT of 1000 written during that attempt serves the next one,
+- SCRIPT_LEN changed during an attempt: lowered while a script write, the soft-reset write or
+  the last entry is on the bus, after a STOP, in the soft wait and in steps of 100 ns from a
+  STOP to past the next START, and raised while the restart write is on the bus. Each attempt
+  must write the soft reset, entries 0 to n − 1 with n the larger of the new length and the
+  entries already started, and the restart write, and release the chain after it,
+- five writes and six reads at each of nine stretches of one SCL low from 1.35 to 2.0 µs, at
+  clocks in the address, an acknowledge, the repeated START, the read data and the STOP slot,
 - a clk_proc reset, after which no camera writes an exposure or gain.
 
 The sensor model keeps the registers written to it and returns them to reads. For a read it
 checks the repeated START's setup time, that the master acknowledges the high data byte,
 refuses the low one and clocks nothing after refusing a byte. It can refuse a chosen byte of a
-transfer and every address for a set time after RESET_N rises or after its soft-reset write.
+transfer and every address for a set time after RESET_N rises or after its soft-reset write,
+and it can stretch the low after a chosen SCL rise of each transfer. Beside each model a
+monitor checks every SCL period from rise to rise (2.5 µs), low time (1.3 µs) and high time
+(0.6 µs) from each START to its STOP, across repeated STARTs, over the whole run.
 The earlier cases run with SOFT_WAIT at its reset value except in the power-up start, so the
 bound of the 32-write sequence is 5.0 ms instead of 4.0 ms. The soft wait before a restart
-write (SCRIPT_LEN at 0) is measured only with SOFT_WAIT at 0. A transfer that ends in the same
+write (SCRIPT_LEN at 0) is measured with SOFT_WAIT at 0, and checked against a SOFT_WAIT of
+20 µs when SCRIPT_LEN is lowered to 0 in the soft wait. A transfer that ends in the same
 cycle as a loss and a change of SENSOR_ADDR during a read are not among the cases.
 
 The run ends with ``SUMMARY tb_health: 142 checks, 0 failures: PASS``. ``make mutants`` there
