@@ -142,6 +142,7 @@ module tb_sdram #(
   real    refresh_gap_max = 0.0;
   real    last_refresh_time = -1.0;
   bit     refresh_flagged = 0;
+  bit     refresh_gap_flagged = 0;
 
   // load figures
   longint data_cycles = 0;
@@ -299,6 +300,16 @@ module tb_sdram #(
       if (debt <= REFRESH_POSTPONE) refresh_flagged = 0;
     end
 
+    // Refresh gap at every clock, from the first AUTO REFRESH of the power-up on. A reset of the
+    // controller does not pause it, because the device keeps losing charge.
+    if (last_refresh_time >= 0.0 && !refresh_gap_flagged &&
+        $realtime - last_refresh_time > (REFRESH_POSTPONE + 1) * T_REFI_NS) begin
+      violation("tREF_gap", $sformatf("no AUTO REFRESH for %.0f ns, at most %0d may be postponed (%.0f ns)",
+                                      $realtime - last_refresh_time, REFRESH_POSTPONE,
+                                      (REFRESH_POSTPONE + 1) * T_REFI_NS));
+      refresh_gap_flagged = 1;
+    end
+
     // clock enable
     if (!cke) begin
       if (init_step == 0) init_wait_count = 0;
@@ -453,6 +464,7 @@ module tb_sdram #(
               refresh_done++;
           end
           last_refresh_time = $realtime;
+          refresh_gap_flagged = 0;
           last_ref = cycle;
         end
 
@@ -541,8 +553,11 @@ module tb_sdram #(
   // REPORT
   function automatic void report();
     real load = (ready_cycle >= 0 && cycle > ready_cycle) ? real'(data_cycles) / real'(cycle - ready_cycle) : 0.0;
-    $display("%s: %0d clocks after init, %0d data, load %.3f, %0d commands, longest refresh gap %.0f ns, most refreshes owed %0d, %0d errors",
-             NAME, cycle - ready_cycle, data_cycles, load, command_cycles, refresh_gap_max, refresh_debt_max, errors);
+    string rules = "";
+    for (int i = 0; i < rules_used; i++) rules = {rules, $sformatf(" %s %0d", rule_name[i], rule_count[i])};
+    $display("%s: %0d clocks after init, %0d data, load %.3f, %0d commands, longest refresh gap %.0f ns, most refreshes owed %0d, %0d errors%s",
+             NAME, cycle - ready_cycle, data_cycles, load, command_cycles, refresh_gap_max, refresh_debt_max, errors,
+             rules_used > 0 ? {" (", rules.substr(1, rules.len() - 1), ")"} : "");
   endfunction
 
   initial begin

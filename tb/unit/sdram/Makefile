@@ -7,11 +7,11 @@ STRICT_MODEL = ../../top/tb_sdram.sv
 SOURCES    = tb_sdram_ctrl.sv tb_sdr_model.sv $(RTL)
 
 # Bad inputs, each of which one check must catch
-FAULTS = data order ack turn trcd trp turnaround light reset stale capture3 capture5 refresh init
+FAULTS = data order ack turn trcd trp turnaround light reset stale capture3 capture5 refresh init rowhold norefresh
 
-.PHONY: all local strict faults clean
+.PHONY: all local strict local-full strict-full faults clean
 
-all: local strict
+all: local strict local-full strict-full
 
 $(BUILD)/%/Vtb: $(SOURCES) $(STRICT_MODEL)
 	@mkdir -p $(BUILD)/$*
@@ -27,7 +27,18 @@ strict: $(BUILD)/strict/Vtb
 	@$< > $(BUILD)/strict.log 2>&1 || { tail -40 $(BUILD)/strict.log; exit 1; }
 	@grep '^tb_sdram_ctrl\|^strict' $(BUILD)/strict.log
 
+# The data sheet's 200 us power-up wait, so that a reset holds the controller for as long as in the design
+local-full: $(BUILD)/local_full/Vtb
+	@$< > $(BUILD)/local_full.log 2>&1 || { tail -40 $(BUILD)/local_full.log; exit 1; }
+	@grep '^tb_sdram_ctrl' $(BUILD)/local_full.log
+
+strict-full: $(BUILD)/strict_full/Vtb
+	@$< > $(BUILD)/strict_full.log 2>&1 || { tail -40 $(BUILD)/strict_full.log; exit 1; }
+	@grep '^tb_sdram_ctrl\|^strict' $(BUILD)/strict_full.log
+
 $(BUILD)/strict/Vtb: GFLAGS = -GSTRICT=1
+$(BUILD)/local_full/Vtb: GFLAGS = -GINIT_CYCLES=25000 -GMODEL_INIT=25000
+$(BUILD)/strict_full/Vtb: GFLAGS = -GSTRICT=1 -GINIT_CYCLES=25000 -GMODEL_INIT=25000
 $(BUILD)/capture3/Vtb: GFLAGS = -GREAD_CAPTURE=3
 $(BUILD)/capture5/Vtb: GFLAGS = -GREAD_CAPTURE=5
 $(BUILD)/refresh/Vtb: GFLAGS = -GREFRESH_PERIOD=2100
@@ -37,8 +48,10 @@ $(BUILD)/init/Vtb: GFLAGS = -GINIT_CYCLES=60
 faults: $(BUILD)/local/Vtb $(BUILD)/capture3/Vtb $(BUILD)/capture5/Vtb $(BUILD)/refresh/Vtb $(BUILD)/init/Vtb
 	@set -e; for f in $(FAULTS); do \
 	  case $$f in capture3|capture5|refresh|init) bin=$(BUILD)/$$f/Vtb; arg= ;; *) bin=$(BUILD)/local/Vtb; arg=+fault=$$f ;; esac; \
+	  case $$f in rowhold) rule='ERROR tRAS_max' ;; norefresh) rule='ERROR tREF_gap' ;; *) rule='ERROR' ;; esac; \
 	  if $$bin $$arg > $(BUILD)/fault_$$f.log 2>&1; then echo "fault $$f NOT DETECTED"; exit 1; fi; \
-	  echo "fault $$f detected: $$(grep -m1 'ERROR' $(BUILD)/fault_$$f.log)"; \
+	  if ! grep -q "$$rule" $(BUILD)/fault_$$f.log; then echo "fault $$f NOT DETECTED by $$rule"; exit 1; fi; \
+	  echo "fault $$f detected: $$(grep -m1 "$$rule" $(BUILD)/fault_$$f.log)"; \
 	done
 
 clean:

@@ -24,6 +24,8 @@ module tb_sdr_model #(
   localparam int CL = 3, BL = 8;
   localparam int T_RCD = 3, T_RP = 3, T_RAS = 6, T_RC = 8, T_RRD = 2, T_WR = 2, T_RFC = 8, T_MRD = 2;
   localparam int T_REF = 1953;
+  localparam int T_RAS_MAX = 12500;      // 100 us
+  localparam int REFRESH_GAP_MAX = 17578;  // nine intervals of 64 ms / 4096, so at most 8 postponed
   localparam logic [11:0] MODE_WORD = 12'h033;
 
   localparam logic [3:0] NOP = 4'b0111, ACT = 4'b0011, READ = 4'b0101, WRITE = 4'b0100;
@@ -33,9 +35,12 @@ module tb_sdr_model #(
   int     errors = 0;
   longint cycle = 0;
   int     init_step = 0;                 // 0 wait, 1 refreshes, 2 mode, 3 running
+  bit     restarted = 0;                 // initialised once, so the device holds its mode and charge
   int     nop_count = 0;
   int     init_refreshes = 0;
   longint refresh_at = -1;
+  longint refresh_any_at = -1;           // last AUTO REFRESH of any kind, kept through restarts
+  bit     refresh_gap_flagged = 0;
   int     refresh_gap_max = 0;
   int     refresh_count = 0;
   longint data_words = 0;
@@ -45,6 +50,7 @@ module tb_sdr_model #(
   longint act_at    [4];
   longint idle_at   [4];                 // earliest ACT after the bank precharged
   bit     auto_pre  [4];
+  bit     ras_max_flagged [4];
   longint pre_at    [4];                 // auto precharge start
   longint last_act = -100, last_ref = -100, last_mode = -100;
 
@@ -67,8 +73,10 @@ module tb_sdr_model #(
     return memory.exists(key) ? memory[key] : 32'hdead_0000 | 32'(key);
   endfunction
 
-  // The controller restarts its initialisation after a reset; the device keeps its contents.
+  // A reset of the controller leaves the device powered, with its mode, open rows and refresh
+  // debt, so only the power-up wait and its refresh count are not asked again.
   task automatic restart();
+    if (init_step == 3) restarted = 1;
     init_step = 0;
     nop_count = 0;
     init_refreshes = 0;
@@ -111,7 +119,7 @@ module tb_sdr_model #(
     if (!cke && init_step != 0) fail("cke", "CKE low");
     if (!cke) nop_count = 0;
 
-    if (command != NOP && init_step == 0 && nop_count < INIT_CYCLES)
+    if (command != NOP && init_step == 0 && !restarted && nop_count < INIT_CYCLES)
       fail("init", $sformatf("command %b after %0d NOP clocks", command, nop_count));
     if (command != NOP && command != REF && cycle - last_ref < T_RFC)
       fail("tRFC", $sformatf("command %b %0d clocks after AUTO REFRESH", command, cycle - last_ref));
@@ -124,7 +132,7 @@ module tb_sdr_model #(
       NOP: nop_count++;
 
       PRE: begin
-        if (init_step != 0 || !a[10]) fail("init", "PRECHARGE outside the initialisation");
+        if (init_step == 3 || !a[10]) fail("init", "PRECHARGE outside the initialisation");
         for (int b = 0; b < 4; b++) begin
           if (open_bank[b] && !auto_pre[b] && cycle - act_at[b] < T_RAS)
             fail("tRAS", $sformatf("bank %0d precharged %0d clocks after ACTIVE", b, cycle - act_at[b]));
@@ -133,24 +141,26 @@ module tb_sdr_model #(
             idle_at[b] = cycle + T_RP;
           end
         end
-        init_step = 1;
+        if (init_step == 0) init_step = 1;
       end
 
       REF: begin
-        if (init_step == 0) fail("init", "AUTO REFRESH before PRECHARGE ALL");
+        if (init_step == 0 && !restarted) fail("init", "AUTO REFRESH before PRECHARGE ALL");
         if (cycle - last_ref < T_RFC) fail("tRFC", "AUTO REFRESH too early");
         for (int b = 0; b < 4; b++) bank_ready("AUTO REFRESH", b);
-        if (init_step == 1) init_refreshes++;
+        if (init_step != 3) init_refreshes++;
         if (init_step == 3) begin
           refresh_count++;
           if (int'(cycle - refresh_at) > refresh_gap_max) refresh_gap_max = int'(cycle - refresh_at);
         end
         refresh_at = cycle;
+        refresh_any_at = cycle;
+        refresh_gap_flagged = 0;
         last_ref = cycle;
       end
 
       MODE: begin
-        if (init_step != 1 || init_refreshes < 8)
+        if (!restarted && (init_step != 1 || init_refreshes < 8))
           fail("init", $sformatf("LOAD MODE after %0d AUTO REFRESH", init_refreshes));
         if (a != MODE_WORD || ba != 2'b00) fail("mode", $sformatf("LOAD MODE %03h", a));
         for (int b = 0; b < 4; b++) bank_ready("LOAD MODE", b);
@@ -160,13 +170,18 @@ module tb_sdr_model #(
       end
 
       ACT: begin
-        if (init_step != 3) fail("init", "ACTIVE before LOAD MODE");
+        if (init_step != 3 && !restarted) fail("init", "ACTIVE before LOAD MODE");
+        if (init_step != 3) begin
+          init_step = 3;
+          refresh_at = last_ref;
+        end
         bank_ready("ACTIVE", bank);
         if (cycle - act_at[bank] < T_RC) fail("tRC", $sformatf("bank %0d", bank));
         if (cycle - last_act < T_RRD) fail("tRRD", $sformatf("%0d clocks", cycle - last_act));
         open_bank[bank] = 1;
         open_row[bank] = int'(a);
         act_at[bank] = cycle;
+        ras_max_flagged[bank] = 0;
         last_act = cycle;
       end
 
@@ -208,6 +223,18 @@ module tb_sdr_model #(
     if (init_step == 3 && cycle - refresh_at == T_REF + 1)
       fail("tREF", $sformatf("no AUTO REFRESH for %0d clocks", T_REF + 1));
 
+    // data sheet limits, in reset and initialisation too
+    for (int b = 0; b < 4; b++)
+      if (open_bank[b] && !ras_max_flagged[b] && cycle - act_at[b] > T_RAS_MAX) begin
+        fail("tRAS_max", $sformatf("bank %0d open for %0d clocks", b, cycle - act_at[b]));
+        ras_max_flagged[b] = 1;
+      end
+    if (refresh_any_at >= 0 && !refresh_gap_flagged && cycle - refresh_any_at > REFRESH_GAP_MAX) begin
+      fail("tREF_gap", $sformatf("no AUTO REFRESH for %0d clocks, %0d allowed", cycle - refresh_any_at,
+                                 REFRESH_GAP_MAX));
+      refresh_gap_flagged = 1;
+    end
+
     // read data: the word for the next edge appears tAC after this one, the current word holds for tOH
     if (read_valid.exists(cycle)) begin
       read_valid.delete(cycle);
@@ -239,6 +266,7 @@ module tb_sdr_model #(
       act_at[b] = -100;
       idle_at[b] = 0;
       auto_pre[b] = 0;
+      ras_max_flagged[b] = 0;
     end
   end
 

@@ -51,12 +51,14 @@ module tb_sdram_ctrl;
   logic [31:0] m_wdata = '0;
   logic        model_drive;                // SDRAM drives DQ at the FPGA pins
   int          model_errors, refresh_gap_max;
+  bit          row_open = 0;               // a bank active at the device with no auto precharge due
+  bit          hide_commands = 0;          // the local model sees NOP only
   bit          report_now = 0;
 
   always @(sd_clk) m_clk <= #(CLOCK_DELAY) sd_clk;
-  always @(sd_cke or sd_cs_n or sd_ras_n or sd_cas_n or sd_we_n or sd_ba or sd_a or sd_dqm)
+  always @(sd_cke or sd_cs_n or sd_ras_n or sd_cas_n or sd_we_n or sd_ba or sd_a or sd_dqm or hide_commands)
     {m_cke, m_cs_n, m_ras_n, m_cas_n, m_we_n, m_ba, m_a, m_dqm} <=
-      #(INPUT_DELAY) {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm};
+      #(INPUT_DELAY) {sd_cke, sd_cs_n | hide_commands, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm};
   always @(dut.u_dq.oe_q) m_oe <= #(INPUT_DELAY) dut.u_dq.oe_q;
   always @(dut.u_dq.out_q) m_wdata <= #(INPUT_DELAY) dut.u_dq.out_q;
 
@@ -73,6 +75,10 @@ module tb_sdram_ctrl;
       assign model_errors = u_model.errors;
       assign refresh_gap_max = int'(u_model.refresh_gap_max / PERIOD);
       always @(posedge report_now) u_model.report();
+      always @(posedge clk) begin
+        row_open = 0;
+        for (int b = 0; b < 4; b++) if (u_model.bank_active[b] && !u_model.bank_ap[b]) row_open = 1;
+      end
     end else begin : g_local
       logic [31:0] model_dq, pad_data = '0;
       logic        sdram_drive;
@@ -92,6 +98,10 @@ module tb_sdram_ctrl;
       assign model_errors = u_model.errors;
       assign refresh_gap_max = u_model.refresh_gap_max;
       always @(posedge rst) if (cycle > 0) u_model.restart();
+      always @(posedge clk) begin
+        row_open = 0;
+        for (int b = 0; b < 4; b++) if (u_model.open_bank[b] && !u_model.auto_pre[b]) row_open = 1;
+      end
     end
   endgenerate
 
@@ -391,6 +401,18 @@ module tb_sdram_ctrl;
                       run(2);
                       release dut.word_stream_now;
                     end
+      "rowhold":    begin
+                      // a row opened and then nothing for longer than tRAS max
+                      wait (row_open);
+                      hide_commands = 1;
+                      run(13000);
+                      hide_commands = 0;
+                    end
+      "norefresh":  begin
+                      force dut.refresh_due = 1'b0;
+                      run(20000);
+                      release dut.refresh_due;
+                    end
       "ack":        begin
                       wait (ready && rs_req[1] == 1'b0);
                       force dut.rs_ack = 3'b010;
@@ -422,10 +444,13 @@ module tb_sdram_ctrl;
     measure(PATTERN_LINES, 0);
     measure(PATTERN_SAME_BANK, 2);
 
-    // reset in mid-traffic, released with requests already waiting in the first cycle after it
+    // reset in mid-traffic with a row open, released with requests already waiting in the first
+    // cycle after it
     phase_name = "reset";
     pattern = PATTERN_LINES;
     run(1234);
+    for (int i = 0; i < 5000 && !row_open; i++) @(posedge clk);
+    if (!row_open) fail("coverage", "no row open for the reset");
     #(1.3) rst = 1'b1;
     if (fault == "reset") force dut.ws_take = 3'b001;
     run(5);
@@ -440,9 +465,11 @@ module tb_sdram_ctrl;
       release dut.words_left;
     end
 
-    // second reset during the refresh part of the initialisation
-    run(INIT_CYCLES + 6);
-    if (ready) fail("reset", "ready before the initialisation could end");
+    // second reset at the first AUTO REFRESH after the first
+    for (int i = 0; i < 2 * INIT_CYCLES + 1000 && !ready && {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} != 4'b0001; i++)
+      @(negedge clk);
+    if ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} != 4'b0001)
+      fail("coverage", $sformatf("no AUTO REFRESH before ready after the reset (ready %b)", ready));
     #(2.1) rst = 1'b1;
     run(3);
     @(posedge clk) rst <= 1'b0;
