@@ -52,7 +52,7 @@ module tb_top;
     pullup (cam_sda[k]);
   end
 
-  ofs_top #(.SDRAM_INIT_CYCLES(100)) dut (
+  ofs_top dut (
     .clk_xtal(clk_xtal),
     .cam_xclk(cam_xclk), .cam_pclk(cam_pclk), .cam_fv(cam_fv), .cam_lv(cam_lv), .cam_d(cam_d),
     .cam_scl(cam_scl), .cam_sda(cam_sda), .cam_reset_n(cam_reset_n),
@@ -93,12 +93,12 @@ module tb_top;
   localparam real INPUT_DELAY_NS = 3.6;
   localparam real OUTPUT_DELAY_NS = 2.5;
 
-  tb_sdram #(.NAME("sdram0"), .INIT_WAIT(100), .CLOCK_DELAY_NS(CLOCK_DELAY_NS), .INPUT_DELAY_NS(INPUT_DELAY_NS),
+  tb_sdram #(.NAME("sdram0"), .INIT_WAIT(25000), .CLOCK_DELAY_NS(CLOCK_DELAY_NS), .INPUT_DELAY_NS(INPUT_DELAY_NS),
              .OUTPUT_DELAY_NS(OUTPUT_DELAY_NS)) u_sdram0 (
     .clk_pin(sd0_clk), .cke_pin(sd0_cke), .cs_n_pin(sd0_cs_n), .ras_n_pin(sd0_ras_n), .cas_n_pin(sd0_cas_n),
     .we_n_pin(sd0_we_n), .ba_pin(sd0_ba), .a_pin(sd0_a), .dqm_pin(sd0_dqm), .dq(sd0_dq));
 
-  tb_sdram #(.NAME("sdram1"), .INIT_WAIT(100), .CLOCK_DELAY_NS(CLOCK_DELAY_NS), .INPUT_DELAY_NS(INPUT_DELAY_NS),
+  tb_sdram #(.NAME("sdram1"), .INIT_WAIT(25000), .CLOCK_DELAY_NS(CLOCK_DELAY_NS), .INPUT_DELAY_NS(INPUT_DELAY_NS),
              .OUTPUT_DELAY_NS(OUTPUT_DELAY_NS)) u_sdram1 (
     .clk_pin(sd1_clk), .cke_pin(sd1_cke), .cs_n_pin(sd1_cs_n), .ras_n_pin(sd1_ras_n), .cas_n_pin(sd1_cas_n),
     .we_n_pin(sd1_we_n), .ba_pin(sd1_ba), .a_pin(sd1_a), .dqm_pin(sd1_dqm), .dq(sd1_dq));
@@ -813,7 +813,6 @@ module tb_top;
   bit  host_enabled = 0;
   bit  expect_refused = 0;
   bit  refused_seen = 0;
-  bit  expect_mem_error = 0;
   int  health = 8'h3f;
   int  window_bytes;
   real first_set_time = -1.0;
@@ -1077,7 +1076,7 @@ module tb_top;
       refused_seen = 1;
       check(expect_refused, "REFUSED raised only where expected");
     end
-    if (status & 8'h20) check(expect_mem_error || delay_late, "MEM_ERROR raised only where expected");
+    if (status & 8'h20) check(delay_late, "MEM_ERROR raised only where expected");
     if (status & 8'hc0) imu_irq(status);
     if (status & 8'h01) begin
       if (first_set_time < 0.0) first_set_time = irq_time;
@@ -1262,6 +1261,17 @@ module tb_top;
     check((value & 3) == 3, $sformatf("MEM_STATUS %02h shows both SDRAMs ready", value));
   endtask
 
+  // Banks active at either SDRAM with no auto precharge under way, sdram1 in bits 7:4
+  function automatic int rows_open();
+    int open;
+    open = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (u_sdram0.bank_active[b] && !u_sdram0.bank_ap[b]) open |= 1 << b;
+      if (u_sdram1.bank_active[b] && !u_sdram1.bank_ap[b]) open |= 1 << (b + 4);
+    end
+    return open;
+  endfunction
+
   // EVENTS
   task automatic wait_camera(int k, int frame, int line);
     wait (camera_frame[k] > frame || (camera_frame[k] == frame && camera_line[k] >= line));
@@ -1288,8 +1298,11 @@ module tb_top;
         u_spi.deselect();
         mem_reset_time[mem_resets] = $realtime;
         mem_resets++;
-        expect_mem_error = 1;
         if (!dut.rst_mem) @(posedge dut.rst_mem);
+        // a value of 1 asks for a row left open by the reset
+        value = rows_open();
+        if (event_value[i] != 0)
+          check(value != 0, $sformatf("a row open at the clk_mem reset (sdram1 and sdram0 banks %b)", 8'(value)));
         @(negedge dut.rst_mem);
         // access in the first cycle after the reset ends
         u_spi.header(8'h03, 16'h0000);
@@ -3955,6 +3968,13 @@ module tb_top;
     else if (first_set_time_any > 0.0)
       $display("tb_top: first set %.3f ms after the reset release, first set with all six cameras not measured",
                (first_set_time_any - release_time) / 1.0e6);
+    if (mem_resets > 0 && !delay_late)
+      for (int k = 0; k < CAMERAS; k++)
+        if (camera_enabled[k]) begin
+          int overruns;
+          spi_read(camera_base(k) + 16'h1B, overruns);
+          check(overruns == 0, $sformatf("camera %0d OVERRUNS %0d after the clk_mem reset", k, overruns));
+        end
     for (int i = 0; i < event_count; i++) begin
       int k, f;
       k = event_camera[i];
