@@ -25,6 +25,7 @@ module tb_sdram_ctrl;
   always @(clk) clk_fwd <= #(PHASE) clk;
 
   logic        ready, refresh_late;
+  logic        rst_cold = 1'b1;            // power-up reset; rst alone is a MEM_RESET
   logic [2:0]  ws_req = '0, ws_take, rs_req = '0, rs_ack, rs_valid;
   logic [65:0] ws_addr = '0, rs_addr = '0;
   logic [95:0] ws_data = '0;
@@ -433,7 +434,10 @@ module tb_sdram_ctrl;
     end
 
     run(10);
-    @(posedge clk) rst <= 1'b0;
+    @(posedge clk) begin
+      rst <= 1'b0;
+      rst_cold <= 1'b0;
+    end
     wait (ready);
     phase_name = "random traffic";
     traffic = 1;
