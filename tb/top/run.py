@@ -19,10 +19,11 @@ BINARY = os.path.join(BUILD, "obj", "Vtb_top")
 SOURCES = ["tb/common/tb_flash_model.sv", "tb/common/tb_imu_model.sv", "tb/top/tb_camera.sv", "tb/top/tb_sdram.sv", "tb/top/tb_spi_host.sv",
            "tb/top/tb_top.sv"]
 
-FAULT_KINDS = {"drop_line": 1, "extra_line": 2, "hidden_fv": 3, "lv_outside": 4, "clock_stop": 5, "late_lines": 6}
+FAULT_KINDS = {"drop_line": 1, "extra_line": 2, "hidden_fv": 3, "lv_outside": 4, "clock_stop": 5, "late_lines": 6,
+               "long_line": 7}
 EVENT_KINDS = ("mem_reset", "proc_reset", "proc_reset_odd", "commit", "split_write", "hold_read", "cs_pulse",
                "below_window", "flash_update", "flash_golden", "upgrade", "imu_retry", "imu_expect", "proc_reset_imu",
-               "conf_held", "imu_off", "gyro_read")
+               "conf_held", "imu_off", "gyro_read", "restart_all", "origin_commit", "run_change", "clocks_stop")
 IMU_FAULTS = {"id_wrong": 1, "no_response": 2, "stop": 3, "miso_low": 4, "miso_high": 5}
 AXES = {"x": 0, "y": 1, "z": 2}
 
@@ -175,6 +176,11 @@ def script_lines(case):
         lines.append(f"load_window {bench['load_window'][0]} {bench['load_window'][1]}")
     if "recovery_budget_us" in bench:
         lines.append(f"recovery_budget_us {int(bench['recovery_budget_us'])}")
+    if "run_frames" in bench:
+        lines.append(f"run_frames {int(bench['run_frames'])}")
+    if "set_rules" in bench:
+        rules = bench["set_rules"]
+        lines.append(f"rules {int(rules.get('spread_us', 0))} {int(rules.get('mask', 0))}")
 
     for index, entry in enumerate(case["cameras"]):
         if not entry.get("enabled", True):
@@ -232,7 +238,10 @@ def script_lines(case):
             continue
         if event["kind"] not in EVENT_KINDS:
             raise SystemExit(f"tb/top/run.py: unknown event {event['kind']}")
-        lines.append(f"{event['kind']} {event['cam']} {event['frame']} {event['line']} {int(event.get('value', 0))}")
+        value = int(event.get("value", 0))
+        if event["kind"] == "run_change":
+            value = 16 * event["grid"][0] + event["grid"][1]
+        lines.append(f"{event['kind']} {event['cam']} {event['frame']} {event['line']} {value}")
     return lines
 
 

@@ -25,6 +25,7 @@ module tb_camera #(
   localparam int FAULT_LV_OUTSIDE = 4;
   localparam int FAULT_CLOCK_STOP = 5;
   localparam int FAULT_LATE_LINES = 6;  // active lines start `line` clocks late, FV period kept
+  localparam int FAULT_LONG_LINE  = 7;  // line `line` carries ACT_W + 1 pixels
 
   // SETTINGS
   int    act_w = 256;
@@ -69,6 +70,7 @@ module tb_camera #(
   int     default_frames = 0;
   real    restart_time = -1.0;
   real    first_restart_delay_ns = 0.0; // idle time before the blanking of the first restarted frame
+  real    restart_delay_once_ns = -1.0; // the same for the next restart alone, -1 none
   int     restarts_taken = 0;
   bit     arm_on_restart = 0;           // frames count from the first restart on
   int     blanking_faults = 0;
@@ -321,7 +323,12 @@ module tb_camera #(
         restart_request = 0;
         default_mode = 0;
         restart_time = $realtime;
-        if (restarts_taken == 0) hold_clocks = longint'(first_restart_delay_ns / 20.0);
+        if (restart_delay_once_ns >= 0.0) begin
+          hold_clocks = longint'(restart_delay_once_ns / 20.0);
+          restart_delay_once_ns = -1.0;
+        end else if (restarts_taken == 0) begin
+          hold_clocks = longint'(first_restart_delay_ns / 20.0);
+        end
         if (arm_on_restart) armed = 1;
         late_previous = 0;
         lead_now = fv_lead;
@@ -372,6 +379,10 @@ module tb_camera #(
         end
         FAULT_LV_OUTSIDE: if (line == frame_fault_line && column < current_w) begin
           if (column == 0) note_fault();
+          active = 1;
+        end
+        FAULT_LONG_LINE: if (line == frame_fault_line && column == current_w) begin
+          note_fault();
           active = 1;
         end
         FAULT_CLOCK_STOP: if (line == frame_fault_line && column == 0 && !clock_stopped) begin

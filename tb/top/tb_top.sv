@@ -130,6 +130,7 @@ module tb_top;
   string case_dir;
   string after_dir;
   int    frames = 4;
+  int    run_frames = -1;                   // frames the cameras run, the model's frames if -1
   int    act_w = 256, act_h = 160, line_total = 320, frame_lines = 176;
   int    grid_cols = 3, grid_rows = 1;
   int    det_mant = 1, det_exp = 32;
@@ -226,6 +227,12 @@ module tb_top;
           det_exp = get_int(handle);
         end
         "frames": frames = get_int(handle);
+        "run_frames": run_frames = get_int(handle);
+        "rules": begin
+          rules_on = 1;
+          rules_spread_us = get_int(handle);
+          rules_mask = get_int(handle);
+        end
         "expect_sets": expect_sets = get_int(handle);
         "timeout_us": timeout_ms = get_int(handle) / 1000.0;
         "check_f8": check_f8 = get_int(handle) != 0;
@@ -279,7 +286,7 @@ module tb_top;
         end
         "mem_reset", "proc_reset", "proc_reset_odd", "commit", "split_write", "hold_read", "cs_pulse",
         "below_window", "flash_update", "flash_golden", "upgrade", "imu_retry", "imu_expect", "proc_reset_imu",
-        "conf_held", "imu_off", "gyro_read": begin
+        "conf_held", "imu_off", "gyro_read", "restart_all", "origin_commit", "run_change", "clocks_stop": begin
           event_kind[event_count] = word;
           event_camera[event_count] = get_int(handle);
           event_frame[event_count] = get_int(handle);
@@ -386,6 +393,8 @@ module tb_top;
   real proc_run_time = 0.0;               // RUN written after the last clk_proc reset
   int  fresh_frame [CAMERAS];             // frame marked fresh by the last commit
   bit  posted_frame [CAMERAS][MAX_FRAMES];
+  real frame_post_time [CAMERAS][MAX_FRAMES];    // solver result with last
+  real frame_fault_time [CAMERAS][MAX_FRAMES];   // first fault at the pins in the frame
   int  frame_expectation [CAMERAS][MAX_FRAMES];  // fixed when the frame's first result leaves the solver
   real fault_seen_time [CAMERAS];
 
@@ -592,15 +601,21 @@ module tb_top;
   int  solver_frame [CAMERAS];
   int  solver_errors [CAMERAS];
   int  sets_closed = 0;
+  real wave_time = -1.0;                // last wave start, -1 while the age is saturated
+  real blocked_until [CAMERAS];         // posts of frames started before this are dropped
+  int  early_posts = 0;
+  int  blocked_posts = 0;
 
   function automatic void tracker_reset();
     oldest = 0;
     newest_seq = 0;
     newest_abs = -1;
     health_seen = 0;
+    wave_time = -1.0;
     for (int k = 0; k < CAMERAS; k++) begin
       joined[k] = 0;
       cam_set[k] = 0;
+      blocked_until[k] = $realtime;
     end
     for (int s = 0; s < SETS; s++) begin
       set_closed[s] = 0;
@@ -632,42 +647,99 @@ module tb_top;
     set_closed[(oldest + 1) % SETS] = 0;
   endfunction
 
+  // O closes once no joined camera is still in it, if a camera is joined or O holds a post
   function automatic void close_ready();
-    bit any, all;
+    bit any, behind, posted;
     forever begin
       any = 0;
-      all = 1;
-      for (int k = 0; k < CAMERAS; k++)
-        if (joined[k]) begin
-          any = 1;
-          if (cam_set[k] == oldest) all = 0;
-        end
-      if (!(any && all)) break;
+      behind = 0;
+      posted = 0;
+      for (int k = 0; k < CAMERAS; k++) begin
+        if (joined[k]) any = 1;
+        if (joined[k] && cam_set[k] == oldest) behind = 1;
+        if (set_present[oldest % SETS][k]) posted = 1;
+      end
+      if (behind || !(any || posted)) break;
       close_oldest();
     end
   endfunction
 
+  function automatic bit any_ahead();
+    for (int j = 0; j < CAMERAS; j++) if (joined[j] && cam_set[j] == oldest + 1) return 1;
+    return 0;
+  endfunction
+
+  // Wave age below LINE_TOTAL x FRAME_LINES clk_proc cycles, half a frame period
+  function automatic bit wave_young(int k);
+    real age, half;
+    if (wave_time < 0.0) return 0;
+    age = $realtime - wave_time;
+    half = 10.0 * line_total * frame_lines;
+    if (age > half - 20.0 * line_total && age < half + 20.0 * line_total)
+      $display("%t camera %0d joins %.1f us after the wave start, within two lines of half a frame period",
+               $realtime, k, age / 1000.0);
+    return age < half;
+  endfunction
+
+  // A leave, or a chain reset for the camera's own reasons (RUN clear)
   function automatic void tracker_leave(int k);
     joined[k] = 0;
+    if ($realtime > blocked_until[k]) blocked_until[k] = $realtime;
     close_ready();
   endfunction
 
+  function automatic bit post_blocked(int k, int frame);
+    if (blocked_until[k] <= 0.0) return 0;
+    if (frame < 0 || frame >= MAX_FRAMES) return 1;
+    return camera_start(k, frame) <= blocked_until[k];
+  endfunction
+
   function automatic void tracker_post(int k, int frame);
+    if (post_blocked(k, frame)) begin
+      blocked_posts++;
+      $display("%t camera %0d frame %0d post dropped, its chain was reset after the frame began", $realtime, k, frame);
+      return;
+    end
     if (!joined[k]) begin
       joined[k] = 1;
-      cam_set[k] = oldest + 1;
-    end else begin
-      if (cam_set[k] == oldest + 1) begin
-        bit stale [CAMERAS];
-        for (int j = 0; j < CAMERAS; j++) stale[j] = joined[j] && cam_set[j] == oldest;
-        close_oldest();
-        for (int j = 0; j < CAMERAS; j++) if (stale[j]) joined[j] = 0;
+      if (any_ahead()) begin
+        cam_set[k] = oldest + 1;
+      end else if (wave_young(k)) begin
+        cam_set[k] = oldest;
+      end else begin
+        cam_set[k] = oldest + 1;
+        wave_time = $realtime;
       end
+    end else if (cam_set[k] == oldest + 1) begin
+      // early post: only this camera leaves, with its post
+      joined[k] = 0;
+      early_posts++;
+      $display("%t camera %0d frame %0d posts while set %0d is open, leaves the sets", $realtime, k, frame, oldest % 256);
+    end else begin
+      if (!any_ahead()) wave_time = $realtime;
       set_frame[cam_set[k] % SETS][k] = frame;
       set_present[cam_set[k] % SETS][k] = 1;
       cam_set[k]++;
     end
     close_ready();
+  endfunction
+
+  // RUN falling drops the open sets without a close and saturates the wave age
+  function automatic void tracker_run_clear();
+    wave_time = -1.0;
+    for (int k = 0; k < CAMERAS; k++) begin
+      joined[k] = 0;
+      blocked_until[k] = $realtime;
+      set_frame[oldest % SETS][k] = -1;
+      set_present[oldest % SETS][k] = 0;
+      set_frame[(oldest + 1) % SETS][k] = -1;
+      set_present[(oldest + 1) % SETS][k] = 0;
+    end
+  endfunction
+
+  // Frames started before RUN rises were never seen by the chains
+  function automatic void tracker_run_set();
+    for (int k = 0; k < CAMERAS; k++) blocked_until[k] = $realtime;
   endfunction
 
   int derotated_patches = 0;
@@ -701,7 +773,10 @@ module tb_top;
                                                k, n, expectation), 0);
     end
     if (last) begin
-      if (n >= 0 && n < MAX_FRAMES) posted_frame[k][n] = 1;
+      if (n >= 0 && n < MAX_FRAMES) begin
+        posted_frame[k][n] = 1;
+        frame_post_time[k][n] = $realtime;
+      end
       tracker_post(k, n);
     end
   endtask
@@ -796,7 +871,12 @@ module tb_top;
   for (genvar k = 0; k < CAMERAS; k++) begin : g_leave
     always @(camera_fault_time[k]) if (camera_fault_time[k] > 0.0) begin
       fault_seen_time[k] = camera_fault_time[k];
+      if (camera_frame[k] >= 0 && camera_frame[k] < MAX_FRAMES && frame_fault_time[k][camera_frame[k]] <= 0.0)
+        frame_fault_time[k][camera_frame[k]] = camera_fault_time[k];
       tracker_leave(k);
+      if (rules_on && clocks_stop_time < 0.0 && camera_frame[k] >= 0 && camera_frame[k] < MAX_FRAMES &&
+          camera_start(k, camera_frame[k]) > rules_from)
+        rules_from = camera_start(k, camera_frame[k]);
     end
   end
 
@@ -864,6 +944,7 @@ module tb_top;
 `endif
       for (int b = 0; b < full_read_bytes() - 12; b++) u_spi.rx[b] = u_spi.rx[b + 12];
     end else if (derot_case) u_spi.read(16'h7ffc, 4 + window_bytes + confidence_bytes());
+    else if (rules_on) u_spi.read(16'h7ffc, 4 + window_bytes + confidence_bytes() + CAMERAS * RULE_RECORD_BYTES);
     else u_spi.read_window(window_bytes);
     // A PROC_RESET event may have taken the bus between the transfers of this service.
     if (reset_releases != service_releases) begin
@@ -893,8 +974,117 @@ module tb_top;
     last_seq = int'(u_spi.rx[0]);
     sets_read++;
     check_window(0, irq_time, 1, "");
+    if (rules_on) rule_checks(irq_time);
     if (derot_case) write_read(0, "");
   endtask
+
+  // SET RULES AT THE PINS
+  // Checks of the frame-set rules that rest only on the pins and the camera models, not on the
+  // testbench's copy of the rules. The service read runs on into the records, and each present
+  // camera's frame is found by its START. Sets count from rules_from, the last restart, RUN rise,
+  // fault or clock stop of the scenario.
+  localparam int RULE_RECORD_BYTES = 16;
+  bit  rules_on = 0;
+  int  rules_spread_us = 0;             // frames of one set start within this, 0 unchecked
+  int  rules_mask = 0;                  // cameras every set from rules_from holds
+  real rules_from = 0.0;
+  bit  rules_split = 0;                 // no set holds frames from both sides of rules_from
+  real run_rise_time = -1.0;            // RUN set again after a clear
+  real clocks_stop_time = -1.0;
+  int  clocks_stop_posted = 0;          // cameras posted into the open set at the stop
+  int  clocks_stop_sets = 0;            // sets read that hold them, closed in time
+  int  rule_sets = 0;
+  real host_restart_time [CAMERAS];
+  int  host_restarts [CAMERAS];
+
+  // Frame of camera k whose start is start_us after the reset release, -1 if none
+  function automatic int frame_at(int k, int start_us);
+    real start;
+    for (int n = 0; n < MAX_FRAMES && n <= camera_frame[k]; n++) begin
+      start = (camera_start(k, n) - release_time) / 1000.0;
+      if (camera_start(k, n) > 0.0 && start > start_us - 4.0 && start < start_us + 4.0) return n;
+    end
+    return -1;
+  endfunction
+
+  task automatic rule_checks(real irq_time);
+    int present, first, starts [CAMERAS], frame [CAMERAS];
+    int earliest, latest, old_frames, new_frames;
+    real last_line, line_time;
+    bit ok;
+    present = int'(u_spi.rx[1]);
+    first = 4 + window_bytes + confidence_bytes();
+    earliest = 32'h7fffffff;
+    latest = -1;
+    old_frames = 0;
+    new_frames = 0;
+    last_line = -1.0;
+    ok = 1;
+    for (int k = 0; k < CAMERAS; k++) begin
+      frame[k] = -1;
+      if (!((present >> k) & 1)) continue;
+      starts[k] = {u_spi.rx[first + 16 * k + 3], u_spi.rx[first + 16 * k + 2], u_spi.rx[first + 16 * k + 1],
+                   u_spi.rx[first + 16 * k]};
+      frame[k] = frame_at(k, starts[k]);
+      if (frame[k] < 0) begin
+        ok = 0;
+        continue;
+      end
+      if (starts[k] < earliest) earliest = starts[k];
+      if (starts[k] > latest) latest = starts[k];
+      // a frame cut by a fault ends with the fault
+      line_time = final_line_time(k, frame[k]);
+      if (frame_fault_time[k][frame[k]] > 0.0 && frame_fault_time[k][frame[k]] < line_time)
+        line_time = frame_fault_time[k][frame[k]];
+      if (line_time > last_line) last_line = line_time;
+      if (camera_start(k, frame[k]) < rules_from) old_frames |= 1 << k;
+      else new_frames |= 1 << k;
+      check(frame_fault_time[k][frame[k]] <= 0.0 || frame_fault_time[k][frame[k]] > frame_post_time[k][frame[k]],
+            $sformatf("set %0d camera %0d frame %0d (START %0d us) posted before any fault of the frame", u_spi.rx[0], k,
+                      frame[k], starts[k]));
+    end
+    rule_sets++;
+    check(ok, $sformatf("set %0d SET_PRESENT %02h: every present camera's record START is a frame start of that camera",
+                        u_spi.rx[0], present));
+    if (latest < 0) return;
+    check(irq_time - last_line <= 300000.0,
+          $sformatf("set %0d (SET_PRESENT %02h) interrupt %.1f us after the last present camera's final active line",
+                    u_spi.rx[0], present, (irq_time - last_line) / 1000.0));
+    if (rules_split) check(old_frames == 0 || new_frames == 0,
+          $sformatf("set %0d holds no frames from both sides of %.1f us (before %02h, after %02h)", u_spi.rx[0],
+                    rules_from / 1000.0, old_frames, new_frames));
+    if (run_rise_time > 0.0 && irq_time > run_rise_time)
+      check(old_frames == 0, $sformatf("set %0d closed after RUN rose holds no frame from before (cameras %02h)",
+                                   u_spi.rx[0], old_frames));
+    if (new_frames == 0) return;
+    if (rules_spread_us > 0)
+      check(latest - earliest <= rules_spread_us,
+            $sformatf("set %0d frames started within %0d us of each other (%0d us, SET_PRESENT %02h)", u_spi.rx[0],
+                      rules_spread_us, latest - earliest, present));
+    if (rules_from > 0.0) check((present & rules_mask) == rules_mask,
+          $sformatf("set %0d SET_PRESENT %02h holds cameras %02h", u_spi.rx[0], present, rules_mask));
+    if (clocks_stop_time > 0.0 && irq_time >= clocks_stop_time && present == clocks_stop_posted &&
+        irq_time - clocks_stop_time <= 300000.0)
+      clocks_stop_sets++;
+  endtask
+
+  // A camera that left is not joined again before a frame that started after its restart write
+  function automatic void rule_health(int value);
+    real left, restart;
+    for (int k = 0; k < CAMERAS; k++) begin
+      left = camera_fault_time[k] > host_restart_time[k] ? camera_fault_time[k] : host_restart_time[k];
+      if (left <= 0.0 || !((value >> k) & 1)) continue;
+      restart = camera_restart_time(k);
+      check(restart > left && last_start(k) > restart,
+            $sformatf("camera %0d joined (CAM_HEALTH %02h) only after a frame that follows its restart write (left at %.1f us, restart write %.1f us)",
+                      k, value, left / 1000.0, restart / 1000.0));
+    end
+  endfunction
+
+  function automatic real last_start(int k);
+    if (camera_frame[k] < 0 || camera_frame[k] >= MAX_FRAMES) return -1.0;
+    return camera_start(k, camera_frame[k]);
+  endfunction
 
   // Closed set of the testbench's rules with sequence number seq, the latest one if several.
   function automatic int closed_set(int seq);
@@ -1042,6 +1232,7 @@ module tb_top;
       if (!((health_seen >> k) & 1) && ((value >> k) & 1)) joins_seen[k]++;
     end
     health_seen = value;
+    if (rules_on) rule_health(value);
   endfunction
 
   task automatic service(real irq_time);
@@ -1217,6 +1408,7 @@ module tb_top;
   task automatic configure();
     int value;
     spi_write(16'h0002, 8'h00);
+    tracker_run_clear();
     u_spi.tx[0] = 8'(act_w);
     u_spi.tx[1] = 8'(act_w >> 8);
     u_spi.tx[2] = 8'(act_h);
@@ -1250,6 +1442,7 @@ module tb_top;
 `endif
     spi_write(16'h0004, 8'hff);
     spi_write(16'h0002, 8'h01);
+    tracker_run_set();
     proc_run_time = $realtime;
   endtask
 
@@ -1367,6 +1560,26 @@ module tb_top;
         spi_write(16'h0100 + 16'h40 * k, 8'h01);
         fresh_frame[k] = camera_frame[k] + 1;
       end
+      "restart_all": restart_all(event_value[i]);
+      "origin_commit": begin
+        origin_y[k] = event_value[i];
+        u_spi.tx[0] = 8'(origin_y[k]);
+        u_spi.tx[1] = 8'(origin_y[k] >> 8);
+        u_spi.write(16'h0112 + 16'h40 * k, 2);
+        spi_write(16'h0100 + 16'h40 * k, 8'h01);
+        fresh_frame[k] = camera_frame[k] + 1;
+        $display("%t camera %0d ORIGIN_Y %0d committed", $realtime, k, origin_y[k]);
+      end
+      "run_change": run_change(event_value[i] >> 4, event_value[i] & 15);
+      "clocks_stop": begin
+        clocks_stop_posted = 0;
+        for (int j = 0; j < CAMERAS; j++) if (set_present[oldest % SETS][j]) clocks_stop_posted |= 1 << j;
+        clocks_stop_time = $realtime;
+        rules_from = $realtime;
+        $display("%t every pixel clock stops for %0d us, cameras %02h posted into the open set", $realtime,
+                 event_value[i], clocks_stop_posted);
+        for (int j = 0; j < CAMERAS; j++) camera_stop_clock(j, 1000.0 * event_value[i]);
+      end
       default: release21_event(i);
     endcase
     // A clk_proc reset of any kind is followed by the configuration, which is called from here
@@ -1376,6 +1589,76 @@ module tb_top;
       configure();
       host_enabled = 1;
     end
+  endtask
+
+  // SET RULE EVENTS
+  // One CAM_RESTART write of every camera. Each sensor holds its first frame back by its index
+  // times spread_us, so the first frames arrive that far apart.
+  task automatic restart_all(int spread_us);
+    for (int k = 0; k < CAMERAS; k++) camera_restart_delay(k, 1000.0 * spread_us * k);
+    spi_write(16'h0009, 8'h3f);
+    rules_from = $realtime;
+    rules_split = 1;
+    for (int k = 0; k < CAMERAS; k++) begin
+      host_restart_time[k] = $realtime;
+      host_restarts[k]++;
+      fault_seen_time[k] = $realtime;
+      tracker_leave(k);
+    end
+    $display("%t CAM_RESTART of every camera, first frames %0d us apart", $realtime, spread_us);
+  endtask
+
+  task automatic camera_restart_delay(int k, real delay_ns);
+    case (k)
+      0: g_camera[0].u_camera.restart_delay_once_ns = delay_ns;
+      1: g_camera[1].u_camera.restart_delay_once_ns = delay_ns;
+      2: g_camera[2].u_camera.restart_delay_once_ns = delay_ns;
+      3: g_camera[3].u_camera.restart_delay_once_ns = delay_ns;
+      4: g_camera[4].u_camera.restart_delay_once_ns = delay_ns;
+      default: g_camera[5].u_camera.restart_delay_once_ns = delay_ns;
+    endcase
+  endtask
+
+  // RUN cleared, the grid changed with a commit of the same origins on every camera, and RUN set
+  // again one and a half frame periods later. The model's frames end before the change.
+  task automatic run_change(int cols, int rows);
+    int value;
+    spi_write(16'h0002, 8'h00);
+    tracker_run_clear();
+    $display("%t RUN cleared, grid %0d x %0d follows", $realtime, cols, rows);
+    grid_cols = cols;
+    grid_rows = rows;
+    patches = grid_cols * grid_rows;
+    window_bytes = 2 * CAMERAS * patches;
+    u_spi.tx[0] = 8'(act_w);
+    u_spi.tx[1] = 8'(act_w >> 8);
+    u_spi.tx[2] = 8'(act_h);
+    u_spi.tx[3] = 8'(act_h >> 8);
+    u_spi.tx[4] = 8'(line_total);
+    u_spi.tx[5] = 8'(line_total >> 8);
+    u_spi.tx[6] = 8'(frame_lines);
+    u_spi.tx[7] = 8'(frame_lines >> 8);
+    u_spi.tx[8] = 8'(grid_cols);
+    u_spi.tx[9] = 8'(grid_rows);
+    u_spi.write(16'h0010, 10);
+    for (int k = 0; k < CAMERAS; k++) begin
+      u_spi.tx[0] = 8'(origin_x[k]);
+      u_spi.tx[1] = 8'(origin_x[k] >> 8);
+      u_spi.tx[2] = 8'(origin_y[k]);
+      u_spi.tx[3] = 8'(origin_y[k] >> 8);
+      u_spi.write(16'h0110 + 16'h40 * k, 4);
+      spi_write(16'h0100 + 16'h40 * k, 8'h01);
+    end
+    u_spi.read(16'h0018, 2);
+    check(u_spi.rx[0] == 8'(cols) && u_spi.rx[1] == 8'(rows), $sformatf("grid %0d x %0d written while RUN is 0", cols, rows));
+    #(30.0 * line_total * frame_lines);
+    spi_write(16'h0002, 8'h01);
+    tracker_run_set();
+    proc_run_time = $realtime;
+    run_rise_time = $realtime;
+    rules_from = $realtime;
+    rules_split = 1;
+    $display("%t RUN set", $realtime);
   endtask
 
   // FLASH UPDATE
@@ -3299,6 +3582,8 @@ module tb_top;
       switch_frame[k] = -1;
       fresh_frame[k] = -1;
       fault_seen_time[k] = -1.0;
+      host_restart_time[k] = -1.0;
+      host_restarts[k] = 0;
       fault_flag_time[k] = -1.0;
       back_time[k] = -1.0;
       f8_frame[k] = -1;
@@ -3318,6 +3603,8 @@ module tb_top;
       accesses[k] = 0;
       for (int n = 0; n < MAX_FRAMES; n++) begin
         posted_frame[k][n] = 0;
+        frame_fault_time[k][n] = -1.0;
+        frame_post_time[k][n] = -1.0;
         frame_expectation[k][n] = REF_INVALID;
         sums_errors[k][n] = 0;
         sums_count[k][n] = 0;
@@ -3396,7 +3683,8 @@ module tb_top;
     join_none
 
     // run until every camera has passed its last model frame
-    while (!timed_out && !all_cameras_past(frames - 1, act_h + 8)) #1000;
+    if (run_frames < frames) run_frames = frames;
+    while (!timed_out && !all_cameras_past(run_frames - 1, act_h + 8)) #1000;
     #(20.0 * line_total * 20.0);
     host_enabled = 0;
     host_off_time = $realtime;
@@ -3475,6 +3763,7 @@ module tb_top;
     proc_run_time = release_time;
     if (powerup == 1) begin
       spi_write(16'h0002, 8'h00);
+      tracker_run_clear();
       u_spi.tx[0] = 8'(act_w);
       u_spi.tx[1] = 8'(act_w >> 8);
       u_spi.tx[2] = 8'(act_h);
@@ -3487,6 +3776,7 @@ module tb_top;
       u_spi.tx[9] = 8'(grid_rows);
       u_spi.write(16'h0010, 10);
       spi_write(16'h0002, 8'h01);
+      tracker_run_set();
       proc_run_time = $realtime;
       $display("%t power-up: geometry written with RUN = 0 in %.1f us after the reset release", $realtime,
                ($realtime - release_time) / 1000.0);
@@ -3944,7 +4234,13 @@ module tb_top;
     rows_checks();
 `endif
     for (int k = 0; k < CAMERAS; k++)
-      if (camera_enabled[k] && camera_fault_time[k] < 0.0)
+      if (camera_enabled[k] && camera_fault_time[k] < 0.0 && host_restarts[k] > 0)
+        check(camera_resets(k) == reset_releases + host_restarts[k] &&
+              attempt_writes(k) == (reset_releases + host_restarts[k]) *
+                                   ((sensor_set[k] ? sensor_length[k] : DEFAULT_SCRIPT_LEN) + 2),
+              $sformatf("camera %0d: %0d RESET_N pulses and %0d I2C writes for %0d clk_proc reset releases and %0d CAM_RESTART",
+                        k, camera_resets(k), camera_writes(k), reset_releases, host_restarts[k]), 0);
+      else if (camera_enabled[k] && camera_fault_time[k] < 0.0)
         check(camera_resets(k) == reset_releases &&
               attempt_writes(k) == reset_releases * ((sensor_set[k] ? sensor_length[k] : DEFAULT_SCRIPT_LEN) + 2),
               $sformatf("camera %0d untouched but for the power-up start: %0d RESET_N pulses and %0d I2C writes for %0d clk_proc reset releases",
@@ -3980,6 +4276,15 @@ module tb_top;
     upgrade_checks();
     sensor_request_checks();
 `endif
+    if (rules_on) begin
+      check(rule_sets > 0, $sformatf("%0d sets checked against the set rules at the pins", rule_sets));
+      $display("tb_top: %0d early posts and %0d posts of reset chains dropped by the testbench rules", early_posts,
+               blocked_posts);
+    end
+    if (clocks_stop_time > 0.0)
+      check(clocks_stop_posted != 0 && clocks_stop_posted != 8'h3f && clocks_stop_sets == 1,
+            $sformatf("the set that cameras %02h had posted into when every pixel clock stopped closed with them within 0.3 ms (%0d such sets read)",
+                      clocks_stop_posted, clocks_stop_sets));
     if (derot_case) begin
       check(reads_written >= expect_sets, $sformatf("%0d reads of flow and confidence written for the post-check", reads_written));
       $display("tb_top: %0d patches derotated at the solver output, %0d reads written for the post-check",
