@@ -701,7 +701,6 @@ module tb_top;
       return;
     end
     if (!joined[k]) begin
-      joined[k] = 1;
       if (any_ahead()) begin
         cam_set[k] = oldest + 1;
       end else if (wave_young(k)) begin
@@ -710,6 +709,9 @@ module tb_top;
         cam_set[k] = oldest + 1;
         wave_time = $realtime;
       end
+      joined[k] = 1;
+      $display("%t camera %0d frame %0d joins set %0d (oldest open set %0d)", $realtime, k, frame, cam_set[k] % 256,
+               oldest % 256);
     end else if (cam_set[k] == oldest + 1) begin
       // early post: only this camera leaves, with its post
       joined[k] = 0;
@@ -1056,16 +1058,18 @@ module tb_top;
     if (run_rise_time > 0.0 && irq_time > run_rise_time)
       check(old_frames == 0, $sformatf("set %0d closed after RUN rose holds no frame from before (cameras %02h)",
                                    u_spi.rx[0], old_frames));
-    if (new_frames == 0) return;
+    if (clocks_stop_time > 0.0 && irq_time >= clocks_stop_time && present == clocks_stop_posted &&
+        irq_time - clocks_stop_time <= 300000.0)
+      clocks_stop_sets++;
+
+    // cameras started together after the event
+    if (new_frames == 0 || rules_from <= 0.0) return;
     if (rules_spread_us > 0)
       check(latest - earliest <= rules_spread_us,
             $sformatf("set %0d frames started within %0d us of each other (%0d us, SET_PRESENT %02h)", u_spi.rx[0],
                       rules_spread_us, latest - earliest, present));
-    if (rules_from > 0.0) check((present & rules_mask) == rules_mask,
+    check((present & rules_mask) == rules_mask,
           $sformatf("set %0d SET_PRESENT %02h holds cameras %02h", u_spi.rx[0], present, rules_mask));
-    if (clocks_stop_time > 0.0 && irq_time >= clocks_stop_time && present == clocks_stop_posted &&
-        irq_time - clocks_stop_time <= 300000.0)
-      clocks_stop_sets++;
   endtask
 
   // A camera that left is not joined again before a frame that started after its restart write
@@ -1337,6 +1341,7 @@ module tb_top;
     $readmemh(name, gains);
 
     spi_write(16'h0100 + 16'h40 * k, 8'h02);
+    tracker_leave(k);
     count = 0;
     for (int n = 0; n < 128; n++) begin
       u_spi.tx[4 * n] = defects[n][7:0];
@@ -1352,6 +1357,7 @@ module tb_top;
     end
     u_spi.write(16'h2000 + 16'h800 * k, 1650);
     spi_write(16'h0100 + 16'h40 * k, 8'h00);
+    blocked_until[k] = $realtime;
     $display("%t camera %0d: %0d defects and the gain grid (entry 0 %0d) written with STOP set", $realtime, k, count,
              gains[0]);
 
