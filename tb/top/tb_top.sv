@@ -1133,6 +1133,13 @@ module tb_top;
     seq = int'(u_spi.rx[base]);
     present = int'(u_spi.rx[base + 1]);
     s = closed_set(seq);
+    if (s < 0 && seq == 0 && absent_latched) begin
+      ok = present == 0;
+      for (int i = 4; i < 4 + window_bytes; i++) if (u_spi.rx[base + i] != 8'h80) ok = 0;
+      check(ok, $sformatf("%sno set closed since the reset, the absent bank read (SET_PRESENT %02h, flow 0x80)", label,
+                          present));
+      return;
+    end
     if (s < 0) begin
       check(0, $sformatf("%sset %0d read over SPI was never closed by the testbench's set rules", label, seq));
       return;
@@ -1871,6 +1878,14 @@ module tb_top;
   // cs_pulse follows it with CS_N high for event_value ns and a second read, which must latch the
   // set that closed meanwhile. below_window starts the read 12 bytes below the window, at SET_TIME,
   // CS_TIME, EXPOSED and three reserved bytes.
+  // A read that latches before the first set since the reset gets the absent bank
+  bit absent_latched = 0;
+
+  function automatic int latched_byte(int s, int i);
+    if (s >= 0) return window_byte(s, i);
+    return i < 4 ? 0 : 8'h80;
+  endfunction
+
   task automatic held_read(int i);
     int start, lead, held, closes, seq_before, first_seq, newest, s, s_next;
     real hold_start, saved_cs_high;
@@ -1878,6 +1893,7 @@ module tb_top;
     longint fall;
     logic [7:0] ignored;
     start = event_kind[i] == "below_window" ? 16'h7ff0 : 16'h7ffc;
+    absent_latched = newest_abs < 0;
     lead = 16'h7ffc - start;
     held = event_kind[i] == "below_window" ? 1 : lead + 4 + patches;
     u_spi.wait_turn();
@@ -1914,15 +1930,16 @@ module tb_top;
 
     // The bytes after the pause must tell the latched set from the one that closed during it.
     s = closed_set(first_seq);
-    s_next = closed_set((first_seq + 1) & 8'hff);
+    s_next = absent_latched ? closed_set(newest_seq) : closed_set((first_seq + 1) & 8'hff);
     differs = 0;
-    if (s >= 0 && s_next >= 0 && first_seq == (seq_before & 8'hff))
+    if ((s >= 0 || absent_latched) && s_next >= 0 && first_seq == (seq_before & 8'hff))
       for (int b = held; b < lead + 4 + window_bytes; b++)
-        if (window_byte(s, b - lead) >= 0 && window_byte(s_next, b - lead) >= 0 &&
-            window_byte(s, b - lead) != window_byte(s_next, b - lead)) differs = 1;
+        if (latched_byte(s, b - lead) >= 0 && window_byte(s_next, b - lead) >= 0 &&
+            latched_byte(s, b - lead) != window_byte(s_next, b - lead)) differs = 1;
+    absent_latched = 0;
     if (first_seq == (seq_before & 8'hff))
       check(differs, $sformatf("%s: sets %0d and %0d differ in the bytes read after the pause", event_kind[i], first_seq,
-                               (first_seq + 1) & 8'hff));
+                               s_next >= 0 ? set_seq[s_next] : (first_seq + 1) & 8'hff));
 
     if (event_kind[i] == "cs_pulse") begin
       #(event_value[i]);
