@@ -83,6 +83,7 @@ module ofs_sdram_ctrl #(
 
   phase_t      phase;
   logic        warm;                                   // initialised since the last cold reset
+  logic        warm_local;                             // warm, one clock later
   logic [WAIT_BITS-1:0] wait_count;
   logic        wait_done;                              // wait_count is zero
   logic [3:0]  init_refreshes;
@@ -337,7 +338,7 @@ module ofs_sdram_ctrl #(
         // power-up wait. The rest of the sequence closes any row left open and makes up the
         // refreshes owed within about 100 clocks.
         S_START: begin
-          if (warm) begin
+          if (warm_local) begin
             wait_count <= WAIT_BITS'(SETTLE_CYCLES);
             wait_done  <= 1'b0;
           end
@@ -453,6 +454,11 @@ module ofs_sdram_ctrl #(
   always_ff @(posedge clk or posedge rst_cold)
     if (rst_cold)   warm <= 1'b0;
     else if (ready) warm <= 1'b1;
+
+  // The cold reset net pulls warm towards the reset unit, across the die from the controller, so
+  // the start reads a copy that sits with its loads. Both resets last many clocks, so the copy is
+  // settled before the start.
+  always_ff @(posedge clk) warm_local <= warm;
 
   // WRITE DATA TAKES
   // A stream stays out of the arbitration until its port's answer to the 32nd take can have
