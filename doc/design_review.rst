@@ -251,3 +251,69 @@ statistics, sensor access and three fixes) in the same way, before its RTL was w
      - medium
      - CLIPPED counts the grid pixels whose raw 10-bit value is at or above a per-camera CLIP (1023 by default), and DARK counts those at 0 after the cut.
      - top-level tb_saturation (part of the grid saturated at the sensor, CLIPPED and DARK exact against the model)
+
+Faults found at the pins of release 2.1
+---------------------------------------
+
+These were found by running release 2.1 at the pins of ``ofs_top`` in simulation. Each was
+mended in the RTL and has a test that failed on 2.1 and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Six cameras started by one CAM_RESTART, first frames 12 µs apart. The first camera joins set 1, set 0 closes at once, and the others join set 2, so every set waits a frame period for camera 0. A legal ORIGIN_Y commit that moves one camera's post ahead of camera 0 then closes a set without camera 0, which misses two sets.
+     - high
+     - A joining camera takes the set of the posts nearest its own: O if no joined camera is ahead and the last wave started less than LINE_TOTAL × FRAME_LINES cycles (half a frame period) ago, otherwise O + 1. An early post drops only the camera that posted early.
+     - top-level tb_set_restart_together; host unit groups together, early, rejoin, phases
+   * - P2
+     - A fault whose line meets a camera's last grid row. The shared solver delivers the last result 30 cycles after ``cam_leave``, the flow buffer takes it as a joining post, and the camera is back while it is recovered.
+     - high
+     - Every result and post of a camera is dropped from its ``cam_leave`` until its chain leaves reset again. A camera whose chain is in reset (recovery, STOP, RUN clear) is out of the sets.
+     - top-level tb_set_fault_last_result; host unit group in-flight
+   * - P3
+     - RUN cleared while a set is half posted, the grid changed and RUN set. The set closes after the change with flow of the old grid marked present.
+     - medium
+     - A RUN clear unjoins every camera and drops the open sets without SET_READY. The newest set stays readable.
+     - top-level tb_set_run_grid; host unit group run-clear
+   * - P4
+     - Every pixel clock stops after some cameras posted into the oldest open set. The set waits until a camera rejoins, 33 ms with the reset values.
+     - medium
+     - The oldest open set also closes when no camera is joined and it holds a post.
+     - top-level tb_set_clocks_stop; host unit group all-leave
+   * - P5
+     - A transfer that writes PROC_RESET and goes on with CS_N low. The clk_proc reset re-arms the command framing, so the next byte is decoded as a command, at 25 MHz at a bit offset.
+     - high
+     - A flag on SCK, set by the clk_proc reset and cleared only by the first SCK edge after CS_N has been high, holds the byte hand-over for the rest of the transfer.
+     - host unit group reset-tail at six SCK rates and 65 release points each
+   * - P6
+     - MEM_RESET with a row open. The controller waits 200 µs in NOP with the row open and no refresh, the streams restart before it is ready, and every camera counts an overrun and raises MEM_ERROR.
+     - high
+     - After the first initialisation a clk_mem reset precharges, refreshes and loads the mode within about 1 µs, and the ports stay in reset until their controller is ready.
+     - SDRAM unit local-full and strict-full with tRAS and refresh-gap checks through resets; top-level tb_reset_mem_open_row and tb_reset_mem with OVERRUNS and MEM_ERROR checked
+   * - P7
+     - FL_STATUS polled back to back reads 0x00 in the clock in which a command ends. ACCESS_CTRL has the same gap.
+     - medium
+     - DONE is set in the clock in which BUSY clears, in both.
+     - flash unit group status; host unit groups flash-end and access-end
+   * - P8
+     - SCRIPT_LEN lowered below the count while a script write is on the bus. The end of that write is taken for the end of the restart write, and the chain is released without it.
+     - high
+     - The decision that a write is the restart write is taken once, when the write is issued.
+     - health unit SCRIPT_LEN cases (33 points)
+   * - P9
+     - IMU_SCRIPT_LEN lowered below the entries written. The reader writes on through entry 63 and wraps.
+     - medium
+     - The script ends at or past IMU_SCRIPT_LEN.
+     - IMU unit group script-len
+   * - P10
+     - A sensor stretches one SCL low for 1.4 to 2.0 µs. The next SCL period is 2.04 to 2.35 µs.
+     - medium
+     - Every period and high time is counted from the SCL rise that the master sees. A stretch that ends within one clk_proc cycle of the master's release is seen as no stretch (known issues).
+     - health unit stretch cases with an SCL timing monitor on every bus

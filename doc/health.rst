@@ -416,7 +416,7 @@ Size
 
 The unit is measured alone by ``python3 scripts/unit_size.py ofs_health`` as LUT4 + 2 CCU2C.
 Release 2.1 may add a tenth of the release 2.0 size of 2,616, so the limit is 2,877 with no
-block RAM or multiplier. The 2.1 unit is 2,861 (runs/unit_size.md). Every per-camera LUT
+block RAM or multiplier. The unit is 2,820 on the RTL of release 2.2 (runs/unit_size.md). Every per-camera LUT
 counts six times, which shaped the design:
 
 - The master's step counter and the sequencer's attempt timer run as LFSRs, because they are
@@ -478,7 +478,7 @@ write (SCRIPT_LEN at 0) is measured with SOFT_WAIT at 0, and checked against a S
 20 µs when SCRIPT_LEN is lowered to 0 in the soft wait. A transfer that ends in the same
 cycle as a loss and a change of SENSOR_ADDR during a read are not among the cases.
 
-The run ends with ``SUMMARY tb_health: 142 checks, 0 failures: PASS``. ``make mutants`` there
+The run ends with ``SUMMARY tb_health: 257 checks, 0 failures: PASS``. ``make mutants`` there
 breaks one rule at a time and expects the testbench to fail. Of the 45 rules, 30 are those of
 release 2.0 (among them no power-up start, a restart ignored during an attempt, a STOP inside a
 byte and a soft reset that does not wait for the cut transfer). The other 15 cover the read
@@ -486,8 +486,9 @@ byte and a soft reset that does not wait for the cut transfer). The other 15 cov
 driving the data bits, a cut read stopped after its address byte), the run-time requests (gain
 before exposure, no rewrite, transfers while recovering, no aborted flag, busy kept through a
 cut or raised a cycle late, a refused transfer not flagged, operands taken from the script) and
-SOFT_WAIT (ignored, or read live instead of at the attempt start). The testbench passes with
-142 checks on the RTL that registers the chains' status. The mutants were not run again on it.
+SOFT_WAIT (ignored, or read live instead of at the attempt start). On the RTL of release 2.2
+the unbroken unit passes and all 45 mutants are caught. No mutant yet breaks the rules
+that 2.2 added (the restart write decided at its issue, the SCL period from the seen rise).
 
 The top-level scenarios ``tb_recovery`` and ``tb_recovery_persist`` stop one camera's pixel
 clock for 1 ms and 12 ms. Their camera model streams a longer default geometry after RESET_N

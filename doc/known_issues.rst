@@ -10,10 +10,11 @@ that a later fix followed.
 Missed targets
 --------------
 
-- The host unit grows by more than the tenth that release 2.1 allows. It is 4,475 LUT
-  equivalents against 3,907 in release 2.0 and an allowance of 4,297, so it misses by 178
-  (+14.5%), with one new DP16KD and no new multiplier. The parts that do not fit and what was
-  tried are in runs/unit_size.md.
+- The host unit grows by more than the tenth that release 2.1 allows. It is 4,564 LUT
+  equivalents on the RTL of release 2.2 (4,475 at release 2.1) against 3,907 in release 2.0 and
+  an allowance of 4,297, so it misses by 267 (+16.8%), with one new DP16KD and no new
+  multiplier. The frame-set mends of 2.2 add about 70 of the growth since 2.1, most of it the
+  wave-age counter. The parts that do not fit and what was tried are in runs/unit_size.md.
 - Out of context the host meets 133 MHz on seeds 1 and 3 and misses by 0.4 MHz on seed 2, on a
   path of release 2.0 (runs/ooc_units.md). The chain out of context reaches 119.7, 131.9 and
   132.6 MHz against 133 on a frame-delay path that also misses at release 2.0 (129.4, 132.5 and
@@ -67,7 +68,8 @@ Tests not run or failing
 - CI on a clean checkout of 921684f passed 30 of 30 checks beside the release run, with 43
   short-frame scenarios and 95.9% line coverage (runs/ci_clean_checkout.md).
 - The health unit's 45 mutants (``make -C tb/unit/health mutants``) were run again on the health
-  RTL of 931e24e, with the registered script word: the unbroken unit passes and all 45 are caught.
+  RTL of release 2.2: the unbroken unit passes and all 45 are caught. None of them breaks the
+  rules that 2.2 added to the script end and the SCL period.
 - The eight full-size runs of release 2.1 ran in the release flow (runs/release_2.1.md).
 - A CS_N fall beside SET_READY is checked in the host unit testbench only (the time-race group,
   a fall one cycle before, in and one cycle after the SET_READY cycle, each across a microsecond
@@ -88,6 +90,23 @@ Tests not run or failing
 
 Weaknesses
 ----------
+
+- The flow buffer drops the results of a camera from its ``cam_leave`` until its chain leaves
+  reset. This covers a result that the shared solver delivers after the leave only because a
+  chain reset always lasts far longer than the solver's latency (at least an I2C write against
+  tens of cycles). The RTL does not enforce it.
+- The early-post rule (a camera that would be two sets ahead leaves alone) is run in the host
+  unit testbench and in the top-level testbench's set model, but no top-level scenario makes a
+  camera post early. A join that falls within one line of half a frame period after a wave
+  start may go either way, and the top-level testbench only prints a note for it.
+- The RUN-clear scenario (tb_set_run_grid) changes the grid but not the active geometry, and
+  checks the flow after the change by the set rules, not against the model.
+- The records post-check does not model a records read that latches the absent bank before the
+  first set after a reset closes. tb_records_spread therefore holds its read in camera 0's
+  third frame, when under the wave-age join rule the first set of its spread phases has closed.
+- A PLL lock loss is a whole-device reset, after which the SDRAM controllers wait out the
+  200 µs power-up time. A row open at the loss stays open through that wait. A MEM_RESET, which
+  keeps the clocks, closes it within about 1 µs.
 
 - The top-level testbench logs an EXP_FRAMES change at its own write, not at the register's
   cycle, so the scenarios keep such writes away from transfer ends. An exposure or gain

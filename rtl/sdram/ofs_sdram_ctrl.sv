@@ -81,7 +81,9 @@ module ofs_sdram_ctrl #(
   // INITIALISATION
   typedef enum logic [2:0] {S_START, S_WAIT, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN} phase_t;
 
-  phase_t      phase;
+  // Kept binary. Recoded one-hot, the S_START bit is a pure function of the reset, and
+  // synthesis merged it between the two controllers, across the die.
+  (* fsm_encoding = "none" *) phase_t phase;
   logic        warm;                                   // initialised since the last cold reset
   logic        warm_local;                             // warm, one clock later
   logic [WAIT_BITS-1:0] wait_count;

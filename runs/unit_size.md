@@ -366,3 +366,22 @@ The health unit falls by 44 LUT equivalents: with the script word in one registe
 camera's operand registers load from a flop, and synthesis builds their load choice with fewer
 LUTs. It stays within its allowance of 2,877 with 60 to spare. The chain falls by 15 and grows
 by 139 over its 2.0 figure of 4,970.
+
+## Release 2.2 (c81c505)
+
+`python3 scripts/unit_size.py ofs_solver ofs_host ofs_health` on the RTL of the release 2.2
+layout, which mends the frame-set rules, the SPI framing after PROC_RESET, the flash and access
+status, the script ends and the SCL period. The solver's RTL is unchanged; the chain's RTL is
+unchanged, so its figure of 931e24e stands.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | DP16KD | MULT18X18D | Release 2.1 |
+|---|---|---|---|---|---|---|---|---|
+| ofs_solver | 1,394 | 343 | 25 | 2,230 | 3,593 | 0 | 8 | 2,230 |
+| ofs_host | 3,448 | 438 | 40 | 4,564 | 5,826 | 8 | 2 | 4,475 |
+| ofs_health | 2,548 | 136 | 0 | 2,820 | 1,669 | 0 | 0 | 2,817 |
+
+The host grows by 89. Synthesized alone, the flow buffer goes from 543 to 618 LUT equivalents,
+about 37 of them the wave-age counter (a line prescaler and a line count against FRAME_LINES),
+the rest the drop mask and the new close term. The SPI slave's drop flag and the flash engine's
+status change take 29 LUT4 off the host when the host is synthesized without the flow buffer's
+change. The host misses its allowance of 4,297 by 267. The health unit stays within its 2,877.
