@@ -58,7 +58,7 @@ release-checks:
 	! $(PYTHON) scripts/release_diff.py --replace constraints/ofs.lpf=tests/cases/release_nopins.lpf > /dev/null 2> $(BUILD)/ports/release_diff_nopins.txt
 	grep -q "no LOCATE lines" $(BUILD)/ports/release_diff_nopins.txt
 	! $(PYTHON) scripts/release_diff.py --expect-unchanged --replace constraints/ofs.lpf=tests/cases/pins_bad.lpf > $(BUILD)/ports/release_diff_moved.txt
-	grep -q "changed: pins$$" $(BUILD)/ports/release_diff_moved.txt
+	grep -qE "changed: pins(,|$$)" $(BUILD)/ports/release_diff_moved.txt
 	$(PYTHON) scripts/crossings.py tests/cases/crossings_good > $(BUILD)/ports/crossings_good.txt
 	! $(PYTHON) scripts/crossings.py tests/cases/crossings_sof_pclk > $(BUILD)/ports/crossings_sof_pclk.txt
 	grep -q "cam_sof\[3\] is launched by posedge cam_pclk\[3\]" $(BUILD)/ports/crossings_sof_pclk.txt
