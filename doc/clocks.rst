@@ -189,7 +189,9 @@ within its bound, the largest being clk_proc to cam_pclk[4] at 10.38 ns against 
 release 2.1 routing (921684f, seed 1, the committed seed, runs/release_2.1.md) every pair stays
 within its bound as well, the largest again clk_proc to cam_pclk[4] at 9.72 ns against 20 ns,
 and the named crossings measure as in the table below (release 2.0 figures where no 2.1 figure
-is given).
+is given). On the release 2.2 routing (7fa8912, seed 1, runs/release_2.2.md) every pair and
+every named crossing stays within its bound, the largest pair clk_proc to cam_pclk[4] at
+9.47 ns.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +248,7 @@ is given).
    * - whole-device reset into the SDRAM controllers, clk_proc to clk_mem
      - reset synchronizer on clk_mem (``u_rst_mem_cold``) from the lock detect, beside that of the clk_mem reset, asserted asynchronously
      - none for the assertion, release below one clk_mem period (8 ns). The flop it clears in each controller is 0 from the assertion until 200 µs after the release
-     - not routed yet
+     - not named by the check; the worst clk_proc to clk_mem path of 7fa8912, seed 1, is 2.80 ns
    * - SPI write byte, spi_sck to clk_proc
      - byte register loaded on the 8th rising edge and held for 8 SCK periods, toggle, two flip-flops and edge detect in clk_proc
      - data delay minus toggle delay below 10 ns
@@ -262,7 +264,7 @@ is given).
    * - clk_proc reset to SPI logic
      - the reset asynchronously sets a drop flag on spi_sck and clears the byte hand-over, and the flag holds the hand-over until the first SCK edge after CS_N has been high. The release meets an SCK edge only while the hand-over holds, so it cannot upset it
      - none, assertion is asynchronous and the release has no timing requirement against SCK, given t_RST (Host interface, SPI protocol)
-     - not yet measured on a routed design
+     - not named by the check; the worst clk_proc to spi_sck path of 7fa8912, seed 1, is 2.98 ns, from ``rst_proc`` to the hand-over register
    * - CS_N to clk_proc (transfer end, bank release)
      - two flip-flops in clk_proc
      - single bit below 10 ns

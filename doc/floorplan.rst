@@ -334,6 +334,13 @@ release on. Its worst clk_proc paths are the host's flow buffer through its row-
 (seed 1), a camera's grid origin from the host into the patch sums (seed 3) and the derotation
 unit through the host's IMU hold (seed 4).
 
+Release 2.2 (7fa8912, runs/release_2.2.md) keeps the rectangles, region contents and block
+sites of 2.1 and meets every clock on seeds 1, 2 and 4: clk_proc 112.46, 113.65 and 110.35 MHz,
+clk_mem 142.39, 136.99 and 147.47 MHz. Seed 3 misses clk_mem at 117.30 MHz on a frame-delay
+FIFO's pointer decode laid over eight tiles. Logic that no region binds can still be pulled
+across the die by a net it shares with the reset unit, which is how the first 2.2 layouts lost
+clk_mem through the SDRAM controller's start logic. runs/placement_2.2.png is seed 1.
+
 Release 2.1 leaves the health unit's logic free. Its final RTL registers the chains' status
 at the health unit's input, and with the health logic bound the strict legaliser stalled on
 every seed and HeAP found no legal place for a host cell (runs/pnr_21_stall.md). With the host

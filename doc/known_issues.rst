@@ -18,17 +18,20 @@ Missed targets
 - Out of context the host meets 133 MHz on seeds 1 and 3 and misses by 0.4 MHz on seed 2, on a
   path of release 2.0 (runs/ooc_units.md). The chain out of context reaches 119.7, 131.9 and
   132.6 MHz against 133 on a frame-delay path that also misses at release 2.0 (129.4, 132.5 and
-  146.0 MHz).
-- CI on a clean checkout takes more than twenty minutes on release 2.1, because packing the
-  2.1 netlist is slow: router2 does not converge on the 2.1 placement (three settings tried,
-  runs/ci_clean_checkout.md) and router1 without timing-driven placement and routing took 50
-  minutes on a shared machine. On 921684f CI passed all 30 checks in 58 min 51 s beside the release run, packing
-  taking about 50 minutes and the top-level coverage run 34 (runs/ci_clean_checkout.md). An
-  idle-machine figure was not measured.
-- Seed 2 of the 2.1 netlist does not finish routing: in the release run of a07664a, router1 went
-  from about 3 s to 400 s per 1,000 iterations after 22 minutes with 104,545 wires still
-  overused, and the run was stopped after 50 minutes. The committed seed is 1 from release 2.1
-  on, and the release gives each other seed an hour. The cause inside the router was not found.
+  146.0 MHz). These runs predate the last RTL of 2.1 and were not repeated on 2.2.
+- CI on a clean checkout takes more than twenty minutes. On 8c7d1b6, the RTL of release 2.2, it
+  passed all 30 checks in 29 min 13 s beside the release run, the top-level scenarios taking 29
+  minutes and packing about 19 after synthesis (runs/ci_clean_checkout.md). On 2.1 packing alone
+  took about 50 minutes, because router2 does not converge on the 2.1 placement and router1 runs
+  without timing-driven placement and routing. An idle-machine figure was not measured.
+- Seed 3 of release 2.2 misses clk_mem at 117.30 MHz (runs/release_2.2.md). The path is the
+  Gray-to-binary decode of the synchronized pointer in camera 3's frame-delay read FIFO, a chain
+  of eight LUTs spread over eight tiles, unchanged since 2.0. A decode in fewer levels or a
+  register after it would remove it; neither was built in 2.2. The release passes on seeds 1, 2
+  and 4.
+- Seed 2 of the 2.1 netlist did not finish routing: in the release run of a07664a, router1 went
+  from about 3 s to 400 s per 1,000 iterations after 22 minutes. The cause inside the router was
+  not found. Seed 2 of release 2.2 finished within its hour. The committed seed stays 1.
 
 The frame record of release 2.1 grows each chain by more than 120 LUT equivalents.
 ``python3 scripts/unit_size.py ofs_chain`` gives 4,970 at release 2.0 and 5,109 with the record
@@ -56,21 +59,21 @@ Tests not run or failing
 - The fallback boot of the golden image is a device feature and cannot be simulated. The flash
   tests show that an update cut at any point leaves 0xFF at address 0.
 - The netlist smoke test runs in ``make release`` only (about 50 minutes on a shared machine).
-  On release 2.1 it passes the basic scenario (110 checks, flow exact) with the IMU model, after
+  On release 2.2 it passes the basic scenario (100 checks, flow exact) with the IMU model, after
   the DP16KD model was extended to the mixed widths of the records RAM. Its flash model is held
   idle, because the netlist has no net for the clock inside USRMCLK. A second netlist run reads
   the records in every set (``extra_netlist_records``), but only its flow is checked: the records
   post-check replays an event log that the testbench takes from RTL nets, which the netlist
-  lacks, so the records read from the netlist are not compared with the model. That run passed on 921684f (110 checks, flow exact).
+  lacks, so the records read from the netlist are not compared with the model. That run passed on 7fa8912 (100 checks, flow exact).
 - The top-level flash scenario uses a short image and program and erase times cut to 20 µs and
   100 µs. The full-length update with the assumed typical times runs in the flash unit
   testbench (``make -C tb/unit/flash full``).
-- CI on a clean checkout of 921684f passed 30 of 30 checks beside the release run, with 43
-  short-frame scenarios and 95.9% line coverage (runs/ci_clean_checkout.md).
+- CI on a clean checkout of 8c7d1b6 passed 30 of 30 checks beside the release run, with 48
+  short-frame scenarios and 96.1% line coverage (runs/ci_clean_checkout.md).
 - The health unit's 45 mutants (``make -C tb/unit/health mutants``) were run again on the health
   RTL of release 2.2: the unbroken unit passes and all 45 are caught. None of them breaks the
   rules that 2.2 added to the script end and the SCL period.
-- The eight full-size runs of release 2.1 ran in the release flow (runs/release_2.1.md).
+- The eight full-size runs of release 2.2 ran in the release flow (runs/release_2.2.md).
 - A CS_N fall beside SET_READY is checked in the host unit testbench only (the time-race group,
   a fall one cycle before, in and one cycle after the SET_READY cycle, each across a microsecond
   step). It failed on the first records RTL, where the two times shared one capture register,

@@ -826,5 +826,7 @@ longer, and CAM_FAULT and ``cam_leave`` come one clk_proc cycle later, because t
 registers the chains' status before its sequencers. The 2.0 scenarios carry the longer recovery
 in their budgets.
 
-The flash engine's RTL stays that of 1.0. The 2.0 image writes the 2.1 update, and the factory
+The flash engine's RTL stays that of 1.0 up to release 2.1. Release 2.2 sets FL_STATUS DONE in
+the clock in which BUSY clears and changes nothing else of the engine, so its commands and
+flash transfers are those of 1.0. Every earlier image writes the 2.2 update, and the factory
 flash keeps the 1.0 bitstream as its golden image.

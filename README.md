@@ -61,7 +61,7 @@ make release         # every sign-off stage in a fresh clone of HEAD (about two 
 
 `make check` runs lint, the model tests and the accuracy test, every unit testbench (the flash
 engine with its flash model, the IMU reader with its own IMU model and the solver's derotation
-against the model included), the model self-tests, the pin check, the 43 top-level scenarios on
+against the model included), the model self-tests, the pin check, the 48 top-level scenarios on
 short frames with line coverage, the four-state run, the flow buffer's bank proof in
 SymbiYosys, the planted-bug check and, side by side with them, synthesis, place and route and
 packing of the whole design and a Verilator check of the top-level testbench against the
@@ -73,8 +73,9 @@ own.
 Every generated file goes to `build/`, and stages are keyed by the content of their inputs.
 
 `make release` (scripts/release.sh) clones HEAD into `build/release/<commit>` with an empty
-build folder. It compares the pin and I/O standard lines, the PLL parameters, the floorplan
-rectangles and the flash engine's RTL with release 1.0 (scripts/release_diff.py), synthesizes,
+build folder. It compares the pin and I/O standard lines, the PLL parameters and the floorplan
+rectangles with release 1.0 and lists the flash engine's RTL beside 1.0's, which may differ
+from release 2.2 on (scripts/release_diff.py `--changed-ok flash`), synthesizes,
 places and routes seeds 1, 2, 3 and 4 side by side without `--timing-allow-fail` (90 minutes for
 the committed seed 1, an hour for each other), and runs the eight full-size simulations (`make
 -C tb/top full`), the netlist smoke test, a second netlist run that reads the frame records
@@ -95,6 +96,54 @@ sizes. The flash images and update
 sequences are made by scripts/flash_image.py and scripts/flash_update.py (doc/flash.rst).
 
 ## Status
+
+Release 2.2 is commit 7fa8912. It mends ten faults found at the pins of release 2.1 (frame
+sets, a fault meeting its camera's last result, PROC_RESET framing, MEM_RESET, flash and access
+status, two script ends and the SCL period after a clock stretch; doc/design_review.rst) in one
+new layout on the pins, clocks, rectangles and block sites of 2.1. Its sign-off run is
+runs/release_2.2.md, made by `make release` in a fresh clone of that commit with an empty build
+folder, and the figures below come from that run unless another run is named. The commits after
+7fa8912 change the release-checks test, records and documents only, none of which the release
+flow reads. There is no ECO or metal-change script: every layout is placed and routed from the
+RTL.
+
+Met in release 2.2:
+
+- Pins, I/O standards, PLL parameters and floorplan rectangles are those of release 1.0
+  (`scripts/release_diff.py`), and the region contents and block sites those of 2.1. The flash
+  engine's RTL differs from 1.0 in one respect, with its reason in the release record: DONE is set
+  in the clock in which BUSY clears.
+- Timing (runs/release_2.2.md): every clock met with no hold violation, without
+  `--timing-allow-fail`, on the committed seed 1 and on seeds 2 and 4: clk_proc 112.46 MHz
+  (+12.5%), 113.65 and 110.35 MHz, clk_mem 142.39, 136.99 and 147.47 MHz. Two clk_mem misses of
+  the first 2.2 layouts were mended in the SDRAM controller (runs/release_2.2.md).
+- Crossings on seed 1 within their bounds, the largest clk_proc to cam_pclk[4] at 9.47 ns
+  against 20 ns (doc/clocks.rst).
+- Full size, all eight runs exact in the release flow: the records read ending 2.2 µs and the
+  interrupt 760.3 µs before the last camera's final active line, 50.30 sets per second; camera 3
+  back 34.00 ms after a loss with a general read under way, 33.06 and 22.06 ms after 1 ms and
+  12 ms losses ended (limit 39.8 ms); every set holds all six cameras from the first, 44.27 ms
+  after the reset release (64.15 ms in 2.1).
+- Netlist smoke test (100 checks, flow exact), four-state run and packing. The full-length update
+  of the 2.2 bitstream (1,330,365 bytes) through the host port at 25 MHz is read back exact by
+  CRC, 5,279 checks, 8.14 s simulated, and the factory image with the rebuilt 1.0 golden image
+  passes its layout check.
+- Short frames: all 48 scenarios exact against the bit-exact model, the four frame-set scenarios
+  and the MEM_RESET scenario with a row open among them; line coverage 96.1% (CI on a clean
+  checkout of 8c7d1b6, 30 of 30 checks passed in 29 min 13 s, runs/ci_clean_checkout.md). Each of
+  the ten faults has a test that failed on 2.1 and passes now (doc/design_review.rst).
+- Unit sizes (runs/unit_size.md): health 2,820 against 2,877; solver unchanged.
+
+Open in release 2.2 (details and reasons in doc/known_issues.rst):
+
+- **Host size missed by 267**: 4,564 LUT equivalents against an allowance of 4,297 (4,475 in
+  2.1); the frame-set mends add about 70 of it.
+- **Seed 3 misses clk_mem** at 117.30 MHz on the Gray-pointer decode of a frame-delay FIFO, a
+  path of 2.0; the release passes on seeds 1, 2 and 4.
+- **CI takes 29 minutes**, over the twenty-minute aim, beside the release run.
+- The frame record's growth of each chain (139 against the statistics' 120), the out-of-context
+  figures of 2.1 (not run again), the netlist records run that checks the flow only, and the
+  board-level items stay as in 2.1.
 
 Release 2.1 is commit 921684f. Its sign-off run is runs/release_2.1.md, made by `make release`
 in a fresh clone of that commit with an empty build folder, and the figures below come from

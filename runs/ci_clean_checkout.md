@@ -4,6 +4,31 @@ Each run below cloned the commit into an empty folder and ran `.ci/run` with HOM
 empty folder and no other environment but PATH.
 
 
+## Release 2.2, 8c7d1b6 (machine shared)
+
+`.ci/run` on a clean clone of 8c7d1b6 with an empty HOME, started at 18:30 beside the release
+run of 7fa8912 (four place-and-route runs, eight full-size runs, the netlist runs and the golden
+rebuild). 8c7d1b6 is 7fa8912 with the release-checks fix below.
+
+```
+PASS top-coverage (1753 s)    48 scenarios, 0 failed; line coverage 96.1%
+PASS implementation (1493 s)  router1, --no-tmdriv, seed 1; clk_proc 89.71 MHz (not a sign-off figure)
+PASS planted (1265 s)         7 caught, 0 missed, 1 equivalent
+PASS netlist-compile (1166 s)
+PASS fourstate (620 s)
+PASS synth (356 s)
+30 passed, 0 failed           in 29 min 13 s
+```
+
+Packing took about 19 minutes after synthesis, against about 50 on 2.1, with the same
+settings on a similarly loaded machine. The twenty-minute aim is still missed, now by the
+top-level scenarios (29 minutes) as much as by packing.
+
+An earlier run on 0ea8cbb was stopped after 29 of its 30 checks had ended. release-checks failed
+there: the moved-pin case now also reports the flash engine as changed, so its grep for
+`changed: pins` at the end of the line no longer matched (fixed in 8c7d1b6). Its packing
+passed in 1,097 s.
+
 ## Release 2.1, 921684f (machine shared)
 
 `.ci/run` on a clean clone of the release commit 921684f with an empty HOME, started at 22:42
