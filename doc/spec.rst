@@ -174,7 +174,8 @@ it. A set that closes with no camera present is dropped: it does not become the 
 SET_SEQ keeps its value and no interrupt is raised.
 
 At power-up the wave age is saturated. The first camera to post joins set 1 and starts a wave,
-set 0 closes empty and is dropped, and the other cameras join set 1 at their first posts. When
+set 0 closes empty and is dropped, and the other cameras whose first posts come within H join
+set 1. When
 RUN is cleared every chain is reset and every camera leaves. The open sets are dropped without
 an interrupt, the newest set stays readable and the wave age saturates. When RUN is set again
 the cameras join afresh as at power-up and the numbering continues. Geometry and grid are
