@@ -1,6 +1,6 @@
 // I2C master for writes and reads of 16-bit sensor registers, fast mode, open drain with clock stretching.
 module ofs_i2c_master #(
-  parameter int PERIOD_CYCLES   = 250,     // SCL period, 2.5 us at 100 MHz
+  parameter int PERIOD_CYCLES   = 250,     // SCL period from the sampled rise, 2.5 us at 100 MHz
   parameter int LOW_CYCLES      = 132,     // SCL low time
   parameter int DATA_CYCLES     = 30,      // SDA change after SCL falls
   parameter int START_CYCLES    = 62,      // START hold and STOP setup
@@ -51,9 +51,9 @@ module ofs_i2c_master #(
   localparam logic [CW-1:0] START_CODE = step_code(START_CYCLES - 2);
   localparam logic [CW-1:0] FREE_CODE  = step_code(FREE_CYCLES - 2);
 
-  // SCL release to the slot in which the master's own rise is first seen: pad output and input
-  // registers, two synchronizer flops and the state step
-  localparam int RISE_CYCLES = 5;
+  // Slot in which the master's own rise is first seen after its release: pad output and input
+  // registers and two synchronizer flops
+  localparam int SEEN_SLOT   = 4;
   localparam int FALL_SLOT   = PERIOD_CYCLES - LOW_CYCLES;
 
   typedef enum logic [2:0] {
@@ -107,14 +107,15 @@ module ofs_i2c_master #(
 
   // SCL PERIOD SLOTS
   // A period begins when the master releases SCL, and SCL falls and is released again at fixed
-  // slots of it. A clock stretch holds the slot at RISE_CYCLES until the rise is seen. A rise
-  // that reached the pin between two clock edges can be seen up to a cycle sooner after it than
-  // the master's own, so the slot then steps back by one, which keeps the next period at 2.5 us
-  // from the stretched rise.
+  // slots of it. The slot holds at SEEN_SLOT until the rise is seen, also when it is seen in the
+  // first cycle possible. A rise seen then may have come from a sensor that released SCL
+  // up to one cycle after the master, so every period is counted from the input register's
+  // sampling edge, one cycle after the master's own rise, and the high time and the period are
+  // never shorter than their counts from the real rise.
   always_comb begin
     slot_next = slot + 1'b1;
     if (state == BIT_LOW && at_low_end)        slot_next = 8'd0;
-    else if (state == BIT_RISE && at_rise)     slot_next = scl_seen ? 8'(RISE_CYCLES - 1) : 8'(RISE_CYCLES);
+    else if (state == BIT_RISE && at_rise)     slot_next = 8'(SEEN_SLOT);
     else if (state == START_HOLD && at_start)  slot_next = 8'(FALL_SLOT);
   end
 
@@ -132,7 +133,7 @@ module ofs_i2c_master #(
       at_data    <= slot_next == 8'(FALL_SLOT + DATA_CYCLES);
       at_low_end <= slot_next == 8'(PERIOD_CYCLES - 1);
       at_fall    <= slot_next == 8'(FALL_SLOT - 1);
-      at_rise    <= slot_next == 8'(RISE_CYCLES);
+      at_rise    <= slot_next == 8'(SEEN_SLOT);
     end
   end
 

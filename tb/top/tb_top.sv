@@ -3979,9 +3979,9 @@ module tb_top;
     end
   end
 
-  // RESET_WIDTH, RESET_WAIT, SOFT_WAIT and 116.5 us per write (health unit notes)
+  // RESET_WIDTH, RESET_WAIT, SOFT_WAIT and 116.9 us per write (health unit notes)
   function automatic real sequence_time_expected(int k, int length);
-    return 1000.0 * (reset_width_us[k] + reset_wait_us[k] + soft_wait_us[k]) + (length + 2) * 116500.0;
+    return 1000.0 * (reset_width_us[k] + reset_wait_us[k] + soft_wait_us[k]) + (length + 2) * 116900.0;
   endfunction
 
   function automatic real retry_limit(int k, int length);
@@ -4063,11 +4063,11 @@ module tb_top;
             $sformatf("camera %0d: RESET_N, soft reset, script and restart in %.3f ms, at most 1%% over %.3f ms", k,
                       sequence_time / 1.0e6, expected / 1.0e6));
       // SOFT_WAIT from the STOP of the soft reset to the START of the next write, which takes
-      // 112.5 us to its STOP
+      // more than its 45 SCL periods (112.95 us) to its STOP
       if (length > 0) begin
         real gap;
         gap = camera_write_time(k, last_first + 1) - camera_write_time(k, last_first);
-        check(gap >= 1000.0 * soft_wait_us[k] + 112500.0 && gap <= 1000.0 * soft_wait_us[k] + 125000.0,
+        check(gap >= 1000.0 * soft_wait_us[k] + 112950.0 && gap <= 1000.0 * soft_wait_us[k] + 125000.0,
               $sformatf("camera %0d: first script write %.1f us after the soft reset (SOFT_WAIT %0d us)", k, gap / 1000.0,
                         soft_wait_us[k]));
       end

@@ -71,7 +71,7 @@ module tb_health;
     pullup (sda[k]);
     ofs_io_reg u_scl (.clk(clk), .d(1'b0), .oe(scl_low[k]), .q(scl_in[k]), .pad(scl[k]));
     ofs_io_reg u_sda (.clk(clk), .d(1'b0), .oe(sda_low[k]), .q(sda_in[k]), .pad(sda[k]));
-    tb_i2c_slave #(.INDEX(k), .MAX_WRITES(1024), .MAX_READS(64)) u_slave (.scl(scl[k]), .sda(sda[k]), .reset_n(sensor_reset_n[k]));
+    tb_i2c_slave #(.INDEX(k), .MAX_WRITES(1024), .MAX_READS(256)) u_slave (.scl(scl[k]), .sda(sda[k]), .reset_n(sensor_reset_n[k]));
     tb_scl_monitor #(.INDEX(k)) u_monitor (.scl(scl[k]), .sda(sda[k]), .clear(rst));
   end
 
@@ -444,7 +444,7 @@ module tb_health;
           `SLAVE(0, min_high), `SLAVE(0, min_start_hold), `SLAVE(0, min_stop_setup), `SLAVE(0, min_free),
           `SLAVE(0, min_setup), `SLAVE(0, min_hold)));
     check(`SLAVE(0, periods) > 34 * 44 && `SLAVE(0, min_period) >= 2500.0 && `SLAVE(0, max_period) <= 2600.0,
-          $sformatf("SCL at 400 kHz (%0d periods of %.1f to %.1f ns)", `SLAVE(0, periods), `SLAVE(0, min_period),
+          $sformatf("SCL in fast mode (%0d periods of %.1f to %.1f ns)", `SLAVE(0, periods), `SLAVE(0, min_period),
                     `SLAVE(0, max_period)));
     check(release_time[k][0] >= slave_stop(k, 33) && release_time[k][0] - slave_stop(k, 33) <= 2000.0,
           $sformatf("chain released %.2f us after the restart write", (release_time[k][0] - slave_stop(k, 33)) / 1000.0));
@@ -1267,7 +1267,7 @@ module tb_health;
     slave_stretch_clock_ns(k, 0.0);
     check(ok && slave_transfers(k) == transfers + count && slave_stretches(k) == stretched + count &&
           (read ? acc_ends[k] : xfer_ends[k]) == ends + count && monitor_max_low(k) >= stretch - 1.0,
-          $sformatf("camera %0d: %0d %s with one low stretched to %.2f us, each complete (longest low %.3f us)",
+          $sformatf("camera %0d: %0d %s with one low stretched to %.3f us, each complete (longest low %.3f us)",
                     k, count, kind, stretch / 1000.0, monitor_max_low(k) / 1000.0));
     check(monitor_section_violations(k) == 0 && monitor_periods(k) >= count * 44,
           $sformatf("camera %0d: %0d SCL periods of %.3f us at least, lows %.3f us and highs %.3f us at least",
@@ -1280,6 +1280,15 @@ module tb_health;
     for (int n = 0; n < 9; n++) begin
       stretch_case(0, 0, stretch_values[n]);
       stretch_case(0, 1, stretch_values[n]);
+    end
+  endtask
+
+  // Stretches that end 0 to 10 ns after the master releases SCL at the end of its 1.32 us low,
+  // so the rise is sampled in the same cycle as the master's own would be
+  task automatic test_stretch_release();
+    for (int n = 0; n <= 10; n++) begin
+      stretch_case(0, 0, 1320.0 + n);
+      stretch_case(0, 1, 1320.0 + n);
     end
   endtask
 
@@ -1346,6 +1355,7 @@ module tb_health;
     check_monitors("up to here");
     test_script_len();
     test_stretch_periods();
+    test_stretch_release();
     test_reset();
     check_monitors("of the run");
     $display("SUMMARY tb_health: %0d checks, %0d failures: %s", checks, failures, failures == 0 ? "PASS" : "FAIL");
