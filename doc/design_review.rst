@@ -315,5 +315,26 @@ mended in the RTL and has a test that failed on 2.1 and passes now.
    * - P10
      - A sensor stretches one SCL low for 1.4 to 2.0 µs. The next SCL period is 2.04 to 2.35 µs.
      - medium
-     - Every period and high time is counted from the SCL rise that the master sees. A stretch that ends within one clk_proc cycle of the master's release is seen as no stretch (known issues).
+     - Every period and high time is counted from the SCL rise that the master sees.
      - health unit stretch cases with an SCL timing monitor on every bus
+
+Faults found at the pins of release 2.2
+---------------------------------------
+
+This was found by reasoning about release 2.2 at the I2C pins, and then shown in the health
+unit testbench. It was mended in the RTL and has a test that failed on 2.2 and passes now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A sensor ends a clock stretch 1 to 10 ns after the master releases SCL. The rise is sampled in the same cycle as the master's own and taken for it, and the next SCL period is 2.490 to 2.499 µs.
+     - medium
+     - Every period and high time is counted from the clock edge at which the input register samples the rise, also for a rise seen in the first cycle possible. An unstretched period is 2.51 µs.
+     - health unit stretch cases ending 0 to 10 ns after the master's release

@@ -103,7 +103,7 @@ loss cuts a run-time transfer (exposure, gain or access) in the same way.
   byte with NACK instead of ACK and then sends STOP. A read cut during the data high byte is
   answered in the same way, and one cut after the master has acknowledged the data high byte
   ends after the data low byte as usual. The longest case, a cut just after the acknowledge of
-  the register low byte, ends 51.0 µs after the request (repeated START 2.61 µs, 18 SCL periods,
+  the register low byte, ends 51.1 µs after the request (repeated START 2.61 µs, 18 SCL periods,
   STOP slot and bus free), also before RESET_N rises with the reset value of RESET_WIDTH.
 - The new attempt's first write waits until the cut transfer has ended, so a RESET_WIDTH and
   RESET_WAIT shorter than the rest of the transfer delay the soft reset but never overlap it.
@@ -121,7 +121,7 @@ The host writes the operand entry 224 + 4k + j of the script memory (j = 0 expos
 2 access) and then pulses the request. The sequencer fetches the entry through its script slot
 when the transfer starts, so a later request of the same kind finds the newest operands, and
 gives it to the camera's I2C master as one transfer to the device at SENSOR_ADDR. A write takes
-116.5 µs and a read 141.6 µs, bus-free time included.
+116.9 µs and a read 142.1 µs, bus-free time included.
 
 - When several requests of a camera wait, the exposure goes first, then the gain, then the
   access. A transfer on the bus is never interrupted by another request, only by a loss or
@@ -239,9 +239,9 @@ SOFT_WAIT                   1,000 µs     assumed   end of the soft-reset write 
 NACK time after soft reset  up to 1 ms   assumed   the sensor refuses writes after its soft reset
 =========================== ============ ========= ==============================================
 
-An attempt with the reset values and a 32-entry script releases the chain 8.06 ms after RESET_N
-falls: 0.10 ms of pulse, 3.00 ms of wait, 1.00 ms of soft wait and 34 writes of 116.5 µs each
-(45 SCL periods, START hold, STOP slot and bus free), 3.96 ms. That is 7.06 ms + SOFT_WAIT, which
+An attempt with the reset values and a 32-entry script releases the chain 8.08 ms after RESET_N
+falls: 0.10 ms of pulse, 3.00 ms of wait, 1.00 ms of soft wait and 34 writes of 116.9 µs each
+(45 SCL periods, START hold, STOP slot and bus free), 3.98 ms. That is 7.08 ms + SOFT_WAIT, which
 is what the recovery budget of the specification allows for the step. A cut transfer ends inside
 the RESET_N pulse and adds nothing. With a RESET_WIDTH of 100 µs and a 32-entry script,
 RESET_WAIT + SOFT_WAIT may grow to 10,700 µs before the recovery exceeds two frame periods, so
@@ -290,9 +290,9 @@ synchronizer.
 ====================== ============== ====================== =====================================
 Parameter              Set            At the pins            Fast-mode limit
 ====================== ============== ====================== =====================================
-SCL period             250 cycles     2.50 µs, 400 kHz       2.5 µs at least
+SCL period             250 cycles     2.51 µs, 398.4 kHz     2.5 µs at least
 SCL low                132 cycles     1.32 µs                1.3 µs at least
-SCL high               118 cycles     1.18 µs                0.6 µs at least
+SCL high               118 cycles     1.19 µs                0.6 µs at least
 START hold             62 cycles      0.62 µs                0.6 µs at least
 Repeated START setup   62 cycles      0.67 µs                0.6 µs at least
 STOP setup             62 cycles      0.67 µs                0.6 µs at least
@@ -300,16 +300,16 @@ Bus free               132 cycles     1.36 µs                1.3 µs at least
 SDA change             30 cycles      0.30 µs after SCL fall data hold 0, data setup 0.1 µs
 ====================== ============== ====================== =====================================
 
-- Each SCL period starts when the master releases SCL. SCL falls 118 cycles and is released
-  again 250 cycles into the period, so the high time and the period are counted from the rise.
-- A sensor that stretches the clock delays the rise. The master then starts the period from
-  the rise it sees through the input register and the synchronizer, one cycle later than for its
-  own rise to cover the sampling, so the high time is 1.18 µs at least and the period from a
-  stretched rise is 2.5 µs at least. A slow rise of the pull-up counts in the same way and
-  lengthens the period by its delay.
-- A rise seen in the first cycle possible after the release is taken for the master's own.
-  A stretch that ends less than one clk_proc cycle after the master releases SCL therefore
-  shortens the next period by up to 10 ns. Sampling at clk_proc cannot tell the two apart.
+- Each SCL period is counted from the clock edge at which the input register samples the rise
+  of SCL. SCL falls 118 cycles and is released again 250 cycles after that edge. Without a
+  stretch the edge comes one cycle after the master's release, so the period is 251 cycles and
+  the high time 119 cycles at the pins.
+- A sampled rise has reached the pin before the sampling edge, so the high time and the period
+  are never counted from a point earlier than the rise. This holds for a rise seen in the
+  first cycle possible, which may be the master's own or the end of a stretch up to one cycle
+  after the master's release, because sampling at clk_proc cannot tell the two apart.
+- A sensor that stretches the clock, or a slow rise of the pull-up, delays the sampled rise.
+  The period from the real rise is then 2.50 to 2.51 µs, and the high time 1.18 to 1.19 µs.
 - A clock stretched for more than 1 ms, or a bus that does not go idle before a START, ends the
   transfer like a NACK.
 - SDA is sampled for the acknowledge at the end of the high time, and so is every data bit of a
@@ -322,9 +322,9 @@ SDA change             30 cycles      0.30 µs after SCL fall data hold 0, data 
   constants. Its period (131,071 cycles) is longer than any step, the 1 ms stretch limit
   included.
 
-Without clock stretching a write takes 116.5 µs. That is 45 SCL periods (112.5 µs), the START
+Without clock stretching a write takes 116.9 µs. That is 45 SCL periods (112.95 µs), the START
 hold (0.62 µs), the STOP slot of one SCL low time and the STOP setup (1.99 µs) and the bus-free
-time (1.36 µs). A read takes 141.6 µs, with 54 SCL periods (135.0 µs) and a repeated START of
+time (1.36 µs). A read takes 142.1 µs, with 54 SCL periods (135.54 µs) and a repeated START of
 one SCL low time, its setup and its hold (2.61 µs) besides the START hold, the STOP slot and the
 bus-free time.
 
@@ -349,7 +349,7 @@ sequencers' operand registers, so a sequencer takes it two clocks after its slot
 RAM's 5 ns output delay and the route to all six had been the worst clk_proc path of the whole
 device on two seeds (runs/pnr_21_closure.md). In every
 other cycle the port goes to the solver and then to the IMU reader. A sequencer fetches once per
-I2C transfer (at least 116.5 µs apart), so the unit reads at most six cycles in a row, one slot
+I2C transfer (at least 116.9 µs apart), so the unit reads at most six cycles in a row, one slot
 per camera, and then leaves the port free until the next transfer of some camera.
 
 Ports
@@ -461,8 +461,10 @@ the pins. It covers:
   STOP to past the next START, and raised while the restart write is on the bus. Each attempt
   must write the soft reset, entries 0 to n − 1 with n the larger of the new length and the
   entries already started, and the restart write, and release the chain after it,
-- five writes and six reads at each of nine stretches of one SCL low from 1.35 to 2.0 µs, at
-  clocks in the address, an acknowledge, the repeated START, the read data and the STOP slot,
+- five writes and six reads at each of 20 stretches of one SCL low, at clocks in the address,
+  an acknowledge, the repeated START, the read data and the STOP slot. Nine stretches run from
+  1.35 to 2.0 µs, and eleven end 0 to 10 ns after the master releases SCL, in steps of 1 ns,
+  so their rises are sampled in the same cycle as the master's own,
 - a clk_proc reset, after which no camera writes an exposure or gain.
 
 The sensor model keeps the registers written to it and returns them to reads. For a read it
@@ -473,12 +475,13 @@ and it can stretch the low after a chosen SCL rise of each transfer. Beside each
 monitor checks every SCL period from rise to rise (2.5 µs), low time (1.3 µs) and high time
 (0.6 µs) from each START to its STOP, across repeated STARTs, over the whole run.
 The earlier cases run with SOFT_WAIT at its reset value except in the power-up start, so the
-bound of the 32-write sequence is 5.0 ms instead of 4.0 ms. The soft wait before a restart
+bound of the 32-write sequence is 5.0 ms instead of 4.0 ms. The sequence takes 4.9997 ms, because
+every unstretched SCL period is one cycle over 2.5 µs. The soft wait before a restart
 write (SCRIPT_LEN at 0) is measured with SOFT_WAIT at 0, and checked against a SOFT_WAIT of
 20 µs when SCRIPT_LEN is lowered to 0 in the soft wait. A transfer that ends in the same
 cycle as a loss and a change of SENSOR_ADDR during a read are not among the cases.
 
-The run ends with ``SUMMARY tb_health: 257 checks, 0 failures: PASS``. ``make mutants`` there
+The run ends with ``SUMMARY tb_health: 301 checks, 0 failures: PASS``. ``make mutants`` there
 breaks one rule at a time and expects the testbench to fail. Of the 45 rules, 30 are those of
 release 2.0 (among them no power-up start, a restart ignored during an attempt, a STOP inside a
 byte and a soft reset that does not wait for the cut transfer). The other 15 cover the read
@@ -498,7 +501,7 @@ camera from its second frame, while the other five cameras are checked as in eve
 Their budget is scaled to the short frame: the specification's 32.1 ms + SOFT_WAIT less one
 full frame of 19.5 ms plus one short frame, 14.624 ms from the end of the fault with the reset
 value of SOFT_WAIT (13.624 ms in 2.0), with the sequence time and retry limit taken from
-RESET_WIDTH, RESET_WAIT, SOFT_WAIT and 116.5 µs per write. In release 2.0 both passed, as did
+RESET_WIDTH, RESET_WAIT, SOFT_WAIT and 116.9 µs per write. In release 2.0 both passed, as did
 the full-size runs of a 1 ms and a 12 ms loss with a 32-write script and RESET_WAIT of 10.7 ms
 (camera back 32.89 and 21.89 ms after the fault ended, runs/release_1.0.md). Those runs had no
 soft wait, and with the reset value of SOFT_WAIT the same limit is reached at a RESET_WAIT of

@@ -222,7 +222,7 @@ board flight each way                              0.5 max        assumed
 Camera I2C
 ----------
 
-Each camera has its own bus at 400 kHz (fast mode), 1.8 V, open drain. The master drives SCL
+Each camera has its own bus in fast mode (SCL at 398.4 kHz), 1.8 V, open drain. The master drives SCL
 and SDA low or releases them through ``ofs_io_reg`` on clk_proc, and reads both through the
 input register of the I/O cell and a two-flop synchronizer, so the master sees a pin level
 at most 30 ns after the pin. The pull-ups sit on the camera board. The master's own timing is
@@ -246,10 +246,11 @@ data valid tVD;DAT and tVD;ACK from the sensor        900 ns max    I2C-bus spec
 - Data hold: SDA changes 300 ns after SCL falls at the master. The sensor sees SCL fall at most
   20 ns later, so the hold time is at least 280 ns against 0 ns.
 - Acknowledge and read data: the sensor drives SDA within 900 ns of SCL falling, and the master
-  samples at the end of the high time, 1.32 + 1.18 = 2.50 µs after it. With the rise time of
-  SCL and the 30 ns synchronizer the slack is 2,500 - 900 - 186 - 30 = 1,384 ns.
-- A stretched clock delays the rising edge that the master sees, and the master then keeps
-  SCL high for 0.62 µs at least, so stretching shortens no interval below its limit.
+  samples at the end of the high time, 1.32 + 1.19 = 2.51 µs after it. With the rise time of
+  SCL and the 30 ns synchronizer the slack is 2,510 - 900 - 186 - 30 = 1,394 ns.
+- The master counts the high time and the next period from the clock edge at which its input
+  register samples the rise of SCL, which is never earlier than the rise. A stretched clock or a
+  slow pull-up therefore shortens no interval below its limit.
 
 IMU port
 --------

@@ -179,14 +179,10 @@ Weaknesses
 - The default sensor script, RESTART_VALUE and the reset timing (100 µs low, 3 ms wait, 1 ms
   SOFT_WAIT after the soft reset) are for an assumed sensor class and are not checked against a
   data sheet.
-- The I2C master takes an SCL rise that it sees in the first cycle possible for its own, so a
-  sensor that ends a clock stretch less than one clk_proc cycle after the master releases SCL
-  gets a next period up to 10 ns short of 2.5 µs (Camera health and sensor control, I2C bus).
-  A margin of one cycle on every period would close the gap at the cost of every transfer's time.
-- A read cut by a loss after its repeated START ends up to 51 µs after the loss, against 26 µs
+- A read cut by a loss after its repeated START ends up to 51.1 µs after the loss, against 26 µs
   for a cut write, because the master must read and refuse the high data byte before the slave
   releases SDA for the STOP. It still ends inside the 100 µs RESET_N pulse of the reset values.
-  With a RESET_WIDTH below about 51 µs RESET_N rises while the master still clocks the read, and
+  With a RESET_WIDTH below 52 µs RESET_N rises while the master still clocks the read, and
   the soft reset waits for its STOP.
 - The I2C master reads the device address for the repeated START live from SENSOR_ADDR, so a
   change of the camera's I2C address during a read would read from the new address. The host

@@ -263,7 +263,7 @@ Wait for the next attempt while the fault persists          ≤ 5 ms
 Detection                                                   ≤ 25 µs
 RESET_N low (RESET_WIDTH, assumed)                          0.10 ms
 Wait after RESET_N (RESET_WAIT, assumed)                    3.00 ms
-Soft reset, 32-write script, restart at 400 kHz             3.96 ms
+Soft reset, 32-write script, restart in fast mode           3.98 ms
 Wait after the soft reset (SOFT_WAIT, assumed)              1.00 ms
 First frame-valid after the restart                         ≤ 0.5 ms
 One full frame (768 lines)                                  19.48 ms
@@ -272,7 +272,7 @@ Total                                                       ≤ 33.1 ms
 
 The total is 32.1 ms + SOFT_WAIT, 33.1 ms with the reset value. It stays within two frame periods
 (39.8 ms) while SOFT_WAIT ≤ 39.8 − 32.1 = 7.7 ms, and SOFT_WAIT refuses writes above 7.6 ms, which
-leaves 0.1 ms. An I2C write that the loss cuts ends within 26 µs and a cut read within 51 µs, both
+leaves 0.1 ms. An I2C write that the loss cuts ends within 26 µs and a cut read within 52 µs, both
 inside the 100 µs RESET_N pulse, so neither adds anything. RESET_WAIT and SOFT_WAIT share the
 headroom. With a 32-write script the recovery stays within 39.8 ms while RESET_WAIT + SOFT_WAIT ≤
 10.7 ms, so RESET_WAIT may grow to 9.7 ms with the reset value of SOFT_WAIT, and the 7.6 ms limit
@@ -609,7 +609,7 @@ Host read                         header, flow, confidence and records (2,340 by
                                   750.1 µs at 25 MHz
 Exposure and gain                 written while the camera runs, the flow of every frame they
                                   can reach marked invalid
-Sensor access                     one register write or read per request, at 400 kHz
+Sensor access                     one register write or read per request, in I2C fast mode
 Camera recovery                   back within two frame periods (39.8 ms) with SOFT_WAIT and an
                                   access cut by the loss
 Size                              host and health units each at most 10% above 2.0, statistics
@@ -755,8 +755,8 @@ Sensor access
 
 Each camera block holds a general access to its sensor, with a register address, a 16-bit
 value, a control register (write and read requests, busy, done, NACK, refused, aborted) and the
-result of the last read. The camera's own I2C master performs the access at 400 kHz. A write takes
-116.5 µs and a read 141.6 µs (health unit notes, I2C bus). An access is accepted under the same
+result of the last read. The camera's own I2C master performs the access in fast mode, with SCL
+at 398.4 kHz. A write takes 116.9 µs and a read 142.1 µs (health unit notes, I2C bus). An access is accepted under the same
 conditions as an exposure write, and also needs no access of the camera to be busy and only one
 request bit set.
 
