@@ -191,7 +191,7 @@ within its bound as well, the largest again clk_proc to cam_pclk[4] at 9.72 ns a
 and the named crossings measure as in the table below (release 2.0 figures where no 2.1 figure
 is given). On the release 2.2 routing (7fa8912, seed 1, runs/release_2.2.md) every pair and
 every named crossing stays within its bound, the largest pair clk_proc to cam_pclk[4] at
-9.47 ns.
+9.47 ns, and on the release 2.3 routing (ed400b6, seed 1, runs/release_2.3.md) at 8.89 ns.
 
 .. list-table::
    :header-rows: 1

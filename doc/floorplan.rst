@@ -341,6 +341,13 @@ FIFO's pointer decode laid over eight tiles. Logic that no region binds can stil
 across the die by a net it shares with the reset unit, which is how the first 2.2 layouts lost
 clk_mem through the SDRAM controller's start logic. runs/placement_2.2.png is seed 1.
 
+Release 2.3 (ed400b6, runs/release_2.3.md) changes only the I2C master's SCL slot count and is
+laid out anew on the same rectangles, region contents and block sites. It meets every clock on
+seeds 1 and 2: clk_proc 112.26 and 115.29 MHz, clk_mem 140.51 and 127.71 MHz. Seed 4 misses
+clk_mem at 123.55 MHz on the same frame-delay FIFO decode, which is the worst clk_mem path of
+every routed seed, and seed 3 does not finish routing within its hour. The control region is
+61% full. runs/placement_2.3.png is seed 1.
+
 Release 2.1 leaves the health unit's logic free. Its final RTL registers the chains' status
 at the health unit's input, and with the health logic bound the strict legaliser stalled on
 every seed and HeAP found no legal place for a host cell (runs/pnr_21_stall.md). With the host

@@ -11,27 +11,30 @@ Missed targets
 --------------
 
 - The host unit grows by more than the tenth that release 2.1 allows. It is 4,564 LUT
-  equivalents on the RTL of release 2.2 (4,475 at release 2.1) against 3,907 in release 2.0 and
+  equivalents on the RTL of release 2.2, which 2.3 keeps (4,475 at release 2.1) against 3,907 in release 2.0 and
   an allowance of 4,297, so it misses by 267 (+16.8%), with one new DP16KD and no new
   multiplier. The frame-set mends of 2.2 add about 70 of the growth since 2.1, most of it the
   wave-age counter. The parts that do not fit and what was tried are in runs/unit_size.md.
 - Out of context the host meets 133 MHz on seeds 1 and 3 and misses by 0.4 MHz on seed 2, on a
   path of release 2.0 (runs/ooc_units.md). The chain out of context reaches 119.7, 131.9 and
   132.6 MHz against 133 on a frame-delay path that also misses at release 2.0 (129.4, 132.5 and
-  146.0 MHz). These runs predate the last RTL of 2.1 and were not repeated on 2.2.
+  146.0 MHz). These runs predate the last RTL of 2.1 and were not repeated on 2.2 or 2.3.
 - CI on a clean checkout takes more than twenty minutes. On 8c7d1b6, the RTL of release 2.2, it
   passed all 30 checks in 29 min 13 s beside the release run, the top-level scenarios taking 29
   minutes and packing about 19 after synthesis (runs/ci_clean_checkout.md). On 2.1 packing alone
   took about 50 minutes, because router2 does not converge on the 2.1 placement and router1 runs
   without timing-driven placement and routing. An idle-machine figure was not measured.
-- Seed 3 of release 2.2 misses clk_mem at 117.30 MHz (runs/release_2.2.md). The path is the
-  Gray-to-binary decode of the synchronized pointer in camera 3's frame-delay read FIFO, a chain
-  of eight LUTs spread over eight tiles, unchanged since 2.0. A decode in fewer levels or a
-  register after it would remove it; neither was built in 2.2. The release passes on seeds 1, 2
-  and 4.
+- Seed 4 of release 2.3 misses clk_mem at 123.55 MHz, and seed 3 of 2.2 missed it at 117.30 MHz
+  (runs/release_2.3.md, runs/release_2.2.md). The path is the Gray-to-binary decode of the
+  synchronized pointer in camera 3's frame-delay read FIFO, a chain of seven to eight LUTs
+  spread over as many tiles, unchanged since 2.0. On 2.3 it is the worst clk_mem path of every
+  routed seed and leaves seed 2 only 2.2%. A decode in fewer levels or a register after it would
+  remove it; neither has been built. Release 2.3 passes on seeds 1 and 2.
+- Seed 3 of release 2.3 did not finish routing within its hour (router1 with 83,222 overused
+  wires left after 2,437 s of routing).
 - Seed 2 of the 2.1 netlist did not finish routing: in the release run of a07664a, router1 went
   from about 3 s to 400 s per 1,000 iterations after 22 minutes. The cause inside the router was
-  not found. Seed 2 of release 2.2 finished within its hour. The committed seed stays 1.
+  not found. Seed 2 of releases 2.2 and 2.3 finished within its hour. The committed seed stays 1.
 
 The frame record of release 2.1 grows each chain by more than 120 LUT equivalents.
 ``python3 scripts/unit_size.py ofs_chain`` gives 4,970 at release 2.0 and 5,109 with the record
@@ -59,21 +62,23 @@ Tests not run or failing
 - The fallback boot of the golden image is a device feature and cannot be simulated. The flash
   tests show that an update cut at any point leaves 0xFF at address 0.
 - The netlist smoke test runs in ``make release`` only (about 50 minutes on a shared machine).
-  On release 2.2 it passes the basic scenario (100 checks, flow exact) with the IMU model, after
+  On release 2.3 it passes the basic scenario (100 checks, flow exact) with the IMU model, after
   the DP16KD model was extended to the mixed widths of the records RAM. Its flash model is held
   idle, because the netlist has no net for the clock inside USRMCLK. A second netlist run reads
   the records in every set (``extra_netlist_records``), but only its flow is checked: the records
   post-check replays an event log that the testbench takes from RTL nets, which the netlist
-  lacks, so the records read from the netlist are not compared with the model. That run passed on 7fa8912 (100 checks, flow exact).
+  lacks, so the records read from the netlist are not compared with the model. That run passed on
+  ed400b6 (100 checks, flow exact).
 - The top-level flash scenario uses a short image and program and erase times cut to 20 µs and
   100 µs. The full-length update with the assumed typical times runs in the flash unit
   testbench (``make -C tb/unit/flash full``).
 - CI on a clean checkout of 8c7d1b6 passed 30 of 30 checks beside the release run, with 48
   short-frame scenarios and 96.1% line coverage (runs/ci_clean_checkout.md).
 - The health unit's 45 mutants (``make -C tb/unit/health mutants``) were run again on the health
-  RTL of release 2.2: the unbroken unit passes and all 45 are caught. None of them breaks the
-  rules that 2.2 added to the script end and the SCL period.
-- The eight full-size runs of release 2.2 ran in the release flow (runs/release_2.2.md).
+  RTL of release 2.3: the unbroken unit passes and all 45 are caught. None of them breaks the
+  rules that 2.2 and 2.3 added to the script end and the SCL period, which the testbench checks
+  directly.
+- The eight full-size runs of release 2.3 ran in the release flow (runs/release_2.3.md).
 - A CS_N fall beside SET_READY is checked in the host unit testbench only (the time-race group,
   a fall one cycle before, in and one cycle after the SET_READY cycle, each across a microsecond
   step). It failed on the first records RTL, where the two times shared one capture register,

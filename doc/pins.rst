@@ -44,7 +44,7 @@ Bank arithmetic
   remaining 6 slow pins (I2C and RESET_N of cameras 2 and 5) go to bank 4, which becomes a
   1.8 V bank. Bank 8 stays with the configuration flash.
 - A camera's fast pins (D[9:0], LV, FV, PIXCLK, XCLK) always share one bank, so one camera's
-  capture never spans two I/O voltage regions or two edges of the die. Only its 400 kHz I2C and
+  capture never spans two I/O voltage regions or two edges of the die. Only its slow I2C lines and
   its RESET_N move.
 - 34 pins stay free: 8 in bank 7, 4 in bank 1, 1 in bank 2, 8 in bank 4 and the 13 of bank 8.
   Banks 0, 3 and 6 are full.
@@ -89,7 +89,7 @@ cam_scl, cam_sda                     LVCMOS18   SLEWRATE=SLOW OPENDRAIN=ON PULLM
 - Trellis sets DRIVE only on 3.3 V pins and nextpnr warns that it is ignored elsewhere, so the
   1.8 V outputs keep the default drive. The pin check rejects DRIVE on any other standard.
 - The internal pull-up of the I2C lines only keeps them high while the FPGA is unconfigured or a
-  camera is unplugged. 400 kHz needs the board pull-ups of the I2C specification.
+  camera is unplugged. Fast mode needs the board pull-ups of the I2C specification.
 - The PLL output frequencies are derived by nextpnr from the EHXPLLL dividers, so only the
   three pin clocks carry FREQUENCY constraints.
 

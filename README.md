@@ -97,6 +97,52 @@ sequences are made by scripts/flash_image.py and scripts/flash_update.py (doc/fl
 
 ## Status
 
+Release 2.3 is commit ed400b6. It mends one fault found at the pins of release 2.2: a sensor
+that ended a clock stretch less than one clk_proc cycle after the I2C master released SCL got a
+next SCL period of 2.490 to 2.499 µs, below the fast-mode 2.5 µs. The master now counts every
+period from the edge at which its input register samples the rise, so an unstretched period is
+2.51 µs (398.4 kHz) and a write takes 116.9 µs (doc/health.rst, design review row Q1). The RTL
+change is in the I2C master only, laid out anew on the pins, clocks, rectangles, region contents
+and block sites of 2.2. Its sign-off run is runs/release_2.3.md, made by `make release` in a
+fresh clone of that commit with an empty build folder, and the figures below come from that run
+unless another run is named. The commits after ed400b6 change records and documents only, none
+of which the release flow reads. There is no ECO or metal-change script: every layout is placed
+and routed from the RTL.
+
+Met in release 2.3:
+
+- Pins, I/O standards, PLL parameters and floorplan rectangles are those of release 1.0, and the
+  flash engine and region contents differ from 1.0 as in 2.2 (`scripts/release_diff.py`).
+- Timing: every clock met with no hold violation, without `--timing-allow-fail`, on the
+  committed seed 1 and on seed 2: clk_proc 112.26 MHz (+12.3%) and 115.29 MHz, clk_mem 140.51
+  and 127.71 MHz.
+- Crossings on seed 1 within their bounds, the largest clk_proc to cam_pclk[4] at 8.89 ns
+  against 20 ns (doc/clocks.rst).
+- Full size, all eight runs exact in the release flow: the records read ending 2.2 µs and the
+  interrupt 760.3 µs before the last camera's final active line, 50.30 sets per second; camera 3
+  back 33.99 ms after a loss with a general read under way, 33.04 and 22.04 ms after 1 ms and
+  12 ms losses ended (limit 39.8 ms); first set with all six cameras 44.28 ms after the reset
+  release.
+- Netlist smoke test (100 checks, flow exact) and the records netlist run. The full-length update
+  of the 2.3 bitstream (1,330,593 bytes) is read back exact by CRC, 5,280 checks, 8.14 s
+  simulated, and the factory image with the rebuilt 1.0 golden image passes its layout check.
+- The health unit testbench passes 301 checks with stretch ends 0 to 10 ns after the master's
+  release, 20 of which failed on 2.2 (runs/faults_22.md); all 45 health mutants are caught;
+  health 2,801 LUT equivalents against 2,877.
+- Short frames (CI on a clean checkout of 4e2e902, ed400b6 with documents): all 48 scenarios
+  exact, line coverage 96.1%, the four-state run, the planted-bug check (7 caught, 0 missed, 1
+  equivalent) and every unit testbench passed; packing was still routing when this was written
+  (runs/ci_clean_checkout.md).
+
+Open in release 2.3 (details and reasons in doc/known_issues.rst):
+
+- **Seed 4 misses clk_mem** at 123.55 MHz and seed 3 does not finish routing within its hour.
+  The frame-delay FIFO decode that missed on seed 3 of 2.2 is the worst clk_mem path of every
+  routed seed; the release passes on seeds 1 and 2.
+- **Host size missed by 267**, as in 2.2 (host RTL unchanged).
+- The frame record's growth of each chain, the out-of-context figures of 2.1, the netlist
+  records run that checks the flow only, and the board-level items stay as in 2.2.
+
 Release 2.2 is commit 7fa8912. It mends ten faults found at the pins of release 2.1 (frame
 sets, a fault meeting its camera's last result, PROC_RESET framing, MEM_RESET, flash and access
 status, two script ends and the SCL period after a clock stretch; doc/design_review.rst) in one

@@ -466,3 +466,21 @@ expected near 16 minutes. That was not measured.
 
 Commit 601356e took 23 minutes with the checks one after the other and 20 of 21 passed. The pack
 step failed because `ci-pack` passed its flags only to the sub-make (fixed in e6701f5).
+
+## Release 2.3, 4e2e902 (machine otherwise idle)
+
+`.ci/run` on a clean clone of 4e2e902 (the RTL of ed400b6 with documents) with an empty HOME,
+started at 01:00 after the release run of ed400b6 had ended, with nothing else running.
+
+```
+PASS top-coverage (1948 s)    48 scenarios, 0 failed; line coverage 96.1%
+PASS netlist-compile (1067 s)
+PASS planted (1047 s)         7 caught, 0 missed, 1 equivalent
+PASS unit-imu (774 s), unit-host (730 s), unit-chain (646 s)
+PASS fourstate (435 s)        1,002,181 checks, 0 failures
+PASS synth (422 s)
+implementation                router1, --no-tmdriv, seed 1; still routing after 40 minutes
+```
+
+The top-level scenarios took 32 minutes with 12 jobs on this 15-core machine. The CI service's
+own run of the landing at 34b6a76 (the RTL of 2.2) passed in 1,062 s; its log is not kept.
