@@ -48,9 +48,11 @@ NICE=0 start top-coverage python3 scripts/coverage.py --jobs 12
 NICE=0 start synth make --no-print-directory synth
 # The pack check's nextpnr options are set here (the Makefile's ci-pack default otherwise).
 # router1 without timing-driven placement and routing: router2 did not converge on the 2.1
-# placement (runs/ci_clean_checkout.md). The check may take up to 90 minutes.
+# placement, nor on that of 2.3 (runs/ci_clean_checkout.md). router1's run time varies by
+# seed more than threefold, and seed 1 alone did not route within 90 minutes on 2.3, so seeds
+# 1 and 2 run side by side and the first to pack passes the check.
 CI_PNR_FLAGS="--timing-allow-fail --no-tmdriv"
-LIMIT=5400 AFTER=synth NICE=0 start implementation make --no-print-directory ci-pack PNR_FLAGS="$CI_PNR_FLAGS"
+LIMIT=5400 AFTER=synth NICE=0 start implementation scripts/ci_pack.sh "$CI_PNR_FLAGS" 1 2
 AFTER=synth start netlist-compile make --no-print-directory -C tb/netlist compile
 
 # TESTS
