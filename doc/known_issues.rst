@@ -19,11 +19,13 @@ Missed targets
   path of release 2.0 (runs/ooc_units.md). The chain out of context reaches 119.7, 131.9 and
   132.6 MHz against 133 on a frame-delay path that also misses at release 2.0 (129.4, 132.5 and
   146.0 MHz). These runs predate the last RTL of 2.1 and were not repeated on 2.2 or 2.3.
-- CI on a clean checkout takes more than twenty minutes. On 8c7d1b6, the RTL of release 2.2, it
-  passed all 30 checks in 29 min 13 s beside the release run, the top-level scenarios taking 29
-  minutes and packing about 19 after synthesis (runs/ci_clean_checkout.md). On 2.1 packing alone
-  took about 50 minutes, because router2 does not converge on the 2.1 placement and router1 runs
-  without timing-driven placement and routing. An idle-machine figure was not measured.
+- CI on a clean checkout takes more than twenty minutes. On 50d87fb, the RTL of release 2.3, it
+  passed all 30 checks in 32 min 34 s on an otherwise idle machine, the top-level scenarios
+  taking 30 minutes and packing 26 after synthesis (runs/ci_clean_checkout.md). The CI
+  service's own run of the landing at 34b6a76 (release 2.2) passed in 1,062 s, within the aim,
+  on a machine whose figures are not otherwise known. On 2.1 packing alone took about 50
+  minutes, because router2 does not converge on the 2.1 placement and router1 runs without
+  timing-driven placement and routing.
 - Seed 4 of release 2.3 misses clk_mem at 123.55 MHz, and seed 3 of 2.2 missed it at 117.30 MHz
   (runs/release_2.3.md, runs/release_2.2.md). The path is the Gray-to-binary decode of the
   synchronized pointer in camera 3's frame-delay read FIFO, a chain of seven to eight LUTs
@@ -228,8 +230,10 @@ Weaknesses
   more burst, and no overrun was counted.
 - CI packs the design without timing-driven placement and routing (``--no-tmdriv``, router1
   from release 2.1, router2 before), so CI's timing figures are not sign-off figures. The pack
-  check shows that the design places, routes and packs. The release runs use router1 with
-  timing-driven placement and routing.
+  check shows that the design places, routes and packs on seed 1 or seed 2, whichever packs
+  first, because on 2.3 seed 1 did not route within 90 minutes while seed 2 routed in 15. Why
+  router1 spends up to 15 minutes on single batches of 1,000 arcs was not traced. The release
+  runs use router1 with timing-driven placement and routing.
 - The block RAMs and multipliers are fixed to the sites of one earlier run
   (constraints/block_sites.txt), so the seeds vary the logic placement only. The annealer defect
   that the fixed sites avoid is in nextpnr and is avoided, not fixed: a netlist that renames a

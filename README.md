@@ -65,9 +65,11 @@ against the model included), the model self-tests, the pin check, the 48 top-lev
 short frames with line coverage, the four-state run, the flow buffer's bank proof in
 SymbiYosys, the planted-bug check and, side by side with them, synthesis, place and route and
 packing of the whole design and a Verilator check of the top-level testbench against the
-synthesized netlist. CI packs the committed seed with `--timing-allow-fail` and `--no-tmdriv`
-(no timing-driven placement or routing), so its timing figures are not sign-off figures;
-router2, used up to release 2.0, does not converge on the 2.1 placement. Every check has a
+synthesized netlist. CI packs with `--timing-allow-fail` and `--no-tmdriv` (no timing-driven
+placement or routing), so its timing figures are not sign-off figures. It runs seeds 1 and 2
+side by side and passes with the first that packs (scripts/ci_pack.sh), because router1's run
+time varies by seed more than threefold; router2, used up to release 2.0, does not converge on
+the 2.1 and 2.3 placements. Every check has a
 time limit (50 minutes, 90 for packing) after which it fails, and every nextpnr run one of its
 own.
 Every generated file goes to `build/`, and stages are keyed by the content of their inputs.
@@ -105,8 +107,8 @@ period from the edge at which its input register samples the rise, so an unstret
 change is in the I2C master only, laid out anew on the pins, clocks, rectangles, region contents
 and block sites of 2.2. Its sign-off run is runs/release_2.3.md, made by `make release` in a
 fresh clone of that commit with an empty build folder, and the figures below come from that run
-unless another run is named. The commits after ed400b6 change records and documents only, none
-of which the release flow reads. There is no ECO or metal-change script: every layout is placed
+unless another run is named. The commits after ed400b6 change the CI pack check, records and
+documents only, none of which the release flow reads. There is no ECO or metal-change script: every layout is placed
 and routed from the RTL.
 
 Met in release 2.3:
@@ -129,16 +131,20 @@ Met in release 2.3:
 - The health unit testbench passes 301 checks with stretch ends 0 to 10 ns after the master's
   release, 20 of which failed on 2.2 (runs/faults_22.md); all 45 health mutants are caught;
   health 2,801 LUT equivalents against 2,877.
-- Short frames (CI on a clean checkout of 4e2e902, ed400b6 with documents): all 48 scenarios
-  exact, line coverage 96.1%, the four-state run, the planted-bug check (7 caught, 0 missed, 1
-  equivalent) and every unit testbench passed; packing was still routing when this was written
-  (runs/ci_clean_checkout.md).
+- CI on a clean checkout of 50d87fb (the RTL of ed400b6) on an otherwise idle machine: 30 of 30
+  checks passed in 32 min 34 s, among them all 48 short-frame scenarios exact with 96.1% line
+  coverage, the four-state run, packing (seed 2) and the planted-bug check (7 caught, 0 missed,
+  1 equivalent) (runs/ci_clean_checkout.md).
 
 Open in release 2.3 (details and reasons in doc/known_issues.rst):
 
 - **Seed 4 misses clk_mem** at 123.55 MHz and seed 3 does not finish routing within its hour.
   The frame-delay FIFO decode that missed on seed 3 of 2.2 is the worst clk_mem path of every
   routed seed; the release passes on seeds 1 and 2.
+- **CI takes 33 minutes** on this machine, over the twenty-minute aim: the top-level scenarios
+  take 30 minutes and packing 26 after synthesis. The CI service passed the landing of 2.2 in
+  1,062 s. CI's first run on 2.3 failed: the pack check's seed 1 did not route within 90
+  minutes, so CI now packs seeds 1 and 2 side by side (scripts/ci_pack.sh).
 - **Host size missed by 267**, as in 2.2 (host RTL unchanged).
 - The frame record's growth of each chain, the out-of-context figures of 2.1, the netlist
   records run that checks the flow only, and the board-level items stay as in 2.2.

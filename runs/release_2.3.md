@@ -109,7 +109,9 @@ The golden image is the release 1.0 bitstream rebuilt from 202200a, 1,253,950 by
   all caught and the unbroken unit passes.
 - Health unit size (`python3 scripts/unit_size.py ofs_health`): 2,801 LUT equivalents (2,529
   LUT4, 136 CCU2C), 1,669 flip-flops, against 2,877 (2,820 on 2.2).
-- The four-state run and packing are in CI (runs/ci_clean_checkout.md).
+- The four-state run is in CI, which passed 30 of 30 checks on a clean checkout of 50d87fb
+  after its pack check was changed to race seeds 1 and 2 (runs/ci_clean_checkout.md). The
+  release packed seed 1's bitstream itself.
 
 ## What failed and what was not run
 
