@@ -60,7 +60,7 @@ failed                   Chain held. The next attempt starts 5 ms after the star
   of it, and one that fails after it has run out is followed at once. With the reset values only
   a failure on the bus comes early (at about 3.1 ms for the soft-reset write and 4.2 ms for the
   first script write). The chain is released 5.27 ms after the attempt starts with the default
-  script and 8.06 ms with a 32-entry script, both past the period, so a clock or sync fault that
+  script and 8.08 ms with a 32-entry script, both past the period, so a clock or sync fault that
   persists gives back-to-back attempts, each with its own RESET_N pulse. In 2.0, without the soft
   wait, these were 5 ms apart with the default script and 7.07 ms with a 32-entry script.
 - CAM_RESTART starts a new attempt at once in every state. In the reset pulse it restarts the
